@@ -9,13 +9,13 @@ package rre_pkg;
   localparam int STAGE_SLOTS   = 256;   // four 64x256 SRAMs
   localparam int STAGE_SLOT_W  = 8;
   localparam int PARTS         = 4;
-  localparam int PART_LINES    = 64;    // outstanding lines per partition
+  localparam int PART_LINES    = 48;    // outstanding lines per partition, 48 to 64 accepted
   localparam int LINE_ID_W     = 6;
   localparam int FLIT_W        = 256;
   localparam int MEM_W         = 320;
   localparam int HDR_W         = 32;
   localparam int ECC_W         = 10;
-  localparam int LRSP_CREDITS  = 8;     // line packet beats a partition may send ahead
+  localparam int LRSP_CREDITS  = 4;     // line packet beats a partition may send ahead, one packet
   localparam int LREQ_BEAT_CREDITS = 4;  // write beats a partition may hold before its banks take them
   localparam int RX_CREDITS_DEFAULT = 64;
 
