@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL ?= rre_part
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_MODE ?= func
+THREADS := 4
+
+BUILD_DIR := build/$(LEVEL)
+PARTITION_DIR := build/rre_part
+DESIGN_JSON := $(if $(filter rre_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL_FILES := $(or $(RTL_FILES_$(LEVEL)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc", [])))')
+SDC_FILE := $(or $(SDC_FILE_$(LEVEL)),flow/sdc/$(LEVEL).sdc)
+SHAPE := $(if $(filter rre_top,$(LEVEL)),top,part)
+IMAGE_LEFS := $(if $(filter rre_top,$(LEVEL)),$(PARTITION_DIR)/rre_part.lef)
+CHECK_ODB ?= $(shell ls -t $(BUILD_DIR)/placed.odb $(BUILD_DIR)/gplace.odb 2>/dev/null | head -n 1)
+
+export LEVEL FLOW_HOME SIGNOFF_MODE BUILD_DIR PARTITION_DIR RTL_FILES RTL_INCLUDES SDC_FILE CI_ODB
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+SETTINGS := flow/settings/$(LEVEL).tcl flow/platform.tcl
+
+# Runs one stage with its log and appends its run time in seconds.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "== $(LEVEL) $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/stage_times.txt
+endef
+
+.PHONY: synth floorplan scan tap pdn gplace resize place report image abstract \
+	ci-place check-floorplan check-floorplan-cases model clean-level
+
+# STAGES
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+tap: $(BUILD_DIR)/tap.odb
+pdn: $(BUILD_DIR)/pdn.odb
+gplace: $(BUILD_DIR)/gplace.odb
+resize: $(BUILD_DIR)/resize.odb
+place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/reports/timing.txt $(BUILD_DIR)/placed.png
+report: $(BUILD_DIR)/reports/timing.txt
+image: $(BUILD_DIR)/placed.png
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) flow/synth.tcl flow/clock_gate_map.v $(SETTINGS)
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan_$(SHAPE).tcl
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan_$(SHAPE).tcl)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD_DIR)/tap.odb: $(BUILD_DIR)/scan.odb flow/tapcell.tcl
+	$(call run_stage,tap,$(OPENROAD) flow/tapcell.tcl)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/tap.odb flow/pdn_$(SHAPE).tcl
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn_$(SHAPE).tcl)
+
+$(BUILD_DIR)/gplace.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl
+	$(call run_stage,gplace,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD_DIR)/resize.odb: $(BUILD_DIR)/gplace.odb flow/resize.tcl
+	$(call run_stage,resize,$(OPENROAD) flow/resize.tcl)
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/resize.odb flow/detail_place.tcl
+	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD_DIR)/reports/timing.txt: $(BUILD_DIR)/placed.odb flow/report.tcl
+	$(call run_stage,report,$(OPENROAD) flow/report.tcl)
+
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.py
+	$(call run_stage,image,klayout -zz -r flow/image.py -rd def_file=$(BUILD_DIR)/placed.def \
+	  -rd png_file=$@ -rd width_px=1200 -rd extra_lefs="$(IMAGE_LEFS)")
+
+# PARTITION VIEWS
+# Each Liberty view is written in a session of its own, since a session with several corners
+# gives every view the slow clock-to-output.
+PARTITION_VIEWS := $(PARTITION_DIR)/rre_part.lef $(PARTITION_DIR)/rre_part_slow.lib \
+	$(PARTITION_DIR)/rre_part_typical.lib $(PARTITION_DIR)/rre_part_fast.lib
+
+ifeq ($(LEVEL),rre_part)
+abstract: $(PARTITION_VIEWS)
+
+$(PARTITION_DIR)/rre_part_%.lib: $(BUILD_DIR)/placed.odb flow/abstract.tcl
+	$(call run_stage,abstract_$*,VIEW_CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+$(PARTITION_DIR)/rre_part.lef: $(PARTITION_DIR)/rre_part_slow.lib
+else
+abstract $(PARTITION_VIEWS) &:
+	$(MAKE) LEVEL=rre_part abstract
+
+$(BUILD_DIR)/floorplan.odb: $(PARTITION_VIEWS)
+endif
+
+# CHECKS
+# The partition through global placement with its own checks, sized for CI. check-floorplan
+# takes the newer of the placed and the globally placed database.
+ci-place:
+	$(MAKE) LEVEL=rre_part build/rre_part/gplace.odb
+	$(MAKE) LEVEL=rre_part ci-check
+
+.PHONY: ci-check
+ci-check:
+	$(call run_stage,ci_check,$(OPENROAD) flow/ci_check.tcl)
+
+# Each broken input must make ci-check fail.
+.PHONY: ci-place-cases
+ci-place-cases:
+	$(MAKE) LEVEL=rre_part build/rre_part/gplace.odb
+	tests/cases/ci_place/run.sh
+
+check-floorplan:
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --level $(LEVEL) --settings flow/settings/$(LEVEL).tcl --odb "$(CHECK_ODB)"
+
+check-floorplan-cases:
+	tests/cases/check_floorplan/run.sh
+
+model:
+	$(MAKE) -C model model
+
+clean-level:
+	rm -rf $(BUILD_DIR)
+
+-include mk/check.mk

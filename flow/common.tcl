@@ -1,0 +1,107 @@
+source flow/platform.tcl
+source flow/settings/$::env(LEVEL).tcl
+set build $::env(BUILD_DIR)
+set partition_views $::env(PARTITION_DIR)
+
+# Liberty of one corner, with the hardened partition's own view at the top.
+proc read_libraries {{corner slow}} {
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach lib [concat [dict get $::corner_libs $corner] $::sram_libs] {
+    read_liberty $lib
+  }
+  if {$::design eq "rre_top"} {
+    read_liberty $::partition_views/rre_part_$corner.lib
+  }
+}
+
+proc read_constraints {} {
+  set ::SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+  set ::clock_tree_built 0
+  source $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  # The platform's clock wire is far more resistive than M5, where the tree will run.
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $::build/$odb
+  read_constraints
+}
+
+proc save_stage {odb} {
+  write_db $::build/$odb
+}
+
+proc instances_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Port bits whose names match the patterns, pattern by pattern, each port in index order.
+proc ports_matching {patterns} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+      set base $name
+      set index 0
+    }
+    lappend bits [list $base $index $name]
+  }
+  set bits [lsort -dictionary -index 0 [lsort -integer -index 1 $bits]]
+  set found {}
+  foreach pattern $patterns {
+    foreach bit $bits {
+      if {[string match $pattern [lindex $bit 0]] && [lindex $bit 2] ni $found} {
+        lappend found [lindex $bit 2]
+      }
+    }
+  }
+  return $found
+}
+
+# Places pins on one edge from a start coordinate at the pin pitch.
+proc place_edge_pins {names edge start} {
+  set die [[ord::get_db_block] getDieArea]
+  set top [microns [$die yMax]]
+  set right [microns [$die xMax]]
+  set along $start
+  foreach name $names {
+    switch $edge {
+      south {set layer $::pin_layer_vertical; set location [list $along 0]}
+      north {set layer $::pin_layer_vertical; set location [list $along $top]}
+      west {set layer $::pin_layer_horizontal; set location [list 0 $along]}
+      east {set layer $::pin_layer_horizontal; set location [list $right $along]}
+    }
+    set size [expr {$edge in {south north} ? {0.024 0.2} : {0.2 0.024}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    set along [expr {$along + $::pin_pitch}]
+  }
+  return $along
+}
+
+proc check_all_pins_placed {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] ports have no pin: [lrange $missing 0 9]"
+  }
+}

@@ -1,0 +1,79 @@
+source flow/common.tcl
+
+# NETLIST
+read_lef $tech_lef
+foreach lef [concat $std_lefs $sram_lefs [list $partition_views/rre_part.lef]] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $build/synth.v
+link_design $design
+read_constraints
+
+# OUTLINE
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# A row along the north edge, u_part0 to u_part3 from west to east, each under its memory port.
+set partitions [instances_of $partition_master]
+set partition_master_db [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master_db getWidth]]
+set partition_height [microns [$partition_master_db getHeight]]
+set partition_y [expr {$die_height - $partition_top_margin - $partition_height}]
+set x $partition_side_margin
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
+  set x [expr {$x + $partition_width + $partition_channel}]
+}
+
+# The side margins beside the partitions are too narrow for logic to legalize in, so they stay empty.
+set margin_top [expr {$die_height - $core_margin}]
+create_blockage -region [list $core_margin [expr {$partition_y - $macro_halo}] $partition_side_margin $margin_top]
+create_blockage -region [list [expr {$x - $partition_channel}] [expr {$partition_y - $macro_halo}] \
+  [expr {$die_width - $core_margin}] $margin_top]
+
+# SRAM ROW
+# Along the south edge under partitions 0 and 1 in mirrored pairs, each pair facing a shared logic
+# channel: staging banks 0 and 1, staging banks 2 and 3, then the two descriptor SRAMs.
+set srams [concat [instances_of fakeram7_64x256] [instances_of fakeram_256x64]]
+set x $sram_row_start
+foreach {west east} $srams {
+  set width [microns [[$west getMaster] getWidth]]
+  place_macro -macro_name [$west getName] -location [list $x $core_margin] -orientation MY
+  set x [expr {$x + $width + $sram_pair_channel}]
+  place_macro -macro_name [$east getName] -location [list $x $core_margin] -orientation R0
+  set x [expr {$x + $width + $sram_pair_gap}]
+}
+
+# WEST PINS
+# The clock and reset enter within 10 um of the south-west corner, where the chip's spine arrives.
+suppress_message PPL 70
+place_edge_pins {clk rst_n} west 4.0
+place_edge_pins [ports_matching {apb_*}] west 12.0
+place_edge_pins [ports_matching {scan_en test_mode scan_*}] west 30.0
+
+# SOUTH PINS
+place_edge_pins [ports_matching {rx_*}] south 84.0
+place_edge_pins [ports_matching {tx_*}] south 448.0
+
+# NORTH PINS
+# Each memory port pin sits straight above the partition pin it feeds.
+set index 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match mem_* $pin]} {
+      continue
+    }
+    set port mem${index}_[string range $pin 4 end]
+    set box [$iterm getBBox]
+    place_edge_pins [list $port] north [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  incr index
+}
+
+check_all_pins_placed
+save_stage floorplan.odb

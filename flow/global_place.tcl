@@ -1,0 +1,33 @@
+source flow/common.tcl
+load_stage pdn.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# BUFFERS
+# Synthesis buffers go, so that the placer and the resizer start from the bare logic.
+remove_buffers
+set unbuffered_nets {}
+foreach pattern $unbuffered_ports {
+  foreach port [get_ports $pattern] {
+    lappend unbuffered_nets [get_nets [get_full_name $port]]
+  }
+}
+foreach net $unbuffered_nets {
+  set_dont_touch $net
+}
+buffer_ports
+foreach net $unbuffered_nets {
+  unset_dont_touch $net
+}
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage gplace.odb

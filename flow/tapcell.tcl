@@ -1,0 +1,9 @@
+source flow/common.tcl
+load_stage scan.odb
+
+# TAPS
+# Rows under each macro and its halo are cut first, so the halo stays free of cells.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage tap.odb

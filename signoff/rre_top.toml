@@ -1,0 +1,131 @@
+include = "signoff/rre_top.limits.toml"
+design = "design.json"
+patience = 3
+
+# The partition's views; an early run can point this at a scratch build.
+[vars]
+partition_views = "build/rre_part"
+
+[files]
+synth = "build/rre_top/synth.v"
+odb = "build/rre_top/final.odb"
+gds = "build/rre_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rre_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rre_top.sdc"]
+
+# MACROS
+[[macro]]
+name = "rre_part"
+lef = "$partition_views/rre_part.lef"
+gds = "$partition_views/final.gds"
+lib = { slow = "$partition_views/rre_part_slow.lib", typical = "$partition_views/rre_part_typical.lib", fast = "$partition_views/rre_part_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Inside rre_part only, listed because its model is simulated with the top's RTL
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 14, and the counters clear on any write data"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_reg", "u_apb_regs.acknowledge_reg"]
+reason = "request and acknowledge levels of the APB handshake, each into its own rre_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_index*", "u_apb_regs.hold_write*", "u_apb_regs.hold_wdata*", "u_apb_regs.read_data*"]
+reason = "access words held from the request until its acknowledge, sampled only behind the synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through an rre_rst_sync pair"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly while the chains shift"
+
+# POWER
+# Bump sites on M9 at a 50 um pitch, columns alternating VDD and VSS. Each 16 um pad feeds its
+# strap at three points.
+[power]
+sources.VDD = [
+  ["M9", 25.0, 17.0], ["M9", 25.0, 25.0], ["M9", 25.0, 33.0],
+  ["M9", 25.0, 67.0], ["M9", 25.0, 75.0], ["M9", 25.0, 83.0],
+  ["M9", 25.0, 117.0], ["M9", 25.0, 125.0], ["M9", 25.0, 133.0],
+  ["M9", 25.0, 167.0], ["M9", 25.0, 175.0], ["M9", 25.0, 183.0],
+  ["M9", 25.0, 217.0], ["M9", 25.0, 225.0], ["M9", 25.0, 233.0],
+  ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
+  ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
+  ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
+  ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
+  ["M9", 125.0, 217.0], ["M9", 125.0, 225.0], ["M9", 125.0, 233.0],
+  ["M9", 225.0, 17.0], ["M9", 225.0, 25.0], ["M9", 225.0, 33.0],
+  ["M9", 225.0, 67.0], ["M9", 225.0, 75.0], ["M9", 225.0, 83.0],
+  ["M9", 225.0, 117.0], ["M9", 225.0, 125.0], ["M9", 225.0, 133.0],
+  ["M9", 225.0, 167.0], ["M9", 225.0, 175.0], ["M9", 225.0, 183.0],
+  ["M9", 225.0, 217.0], ["M9", 225.0, 225.0], ["M9", 225.0, 233.0],
+  ["M9", 325.0, 17.0], ["M9", 325.0, 25.0], ["M9", 325.0, 33.0],
+  ["M9", 325.0, 67.0], ["M9", 325.0, 75.0], ["M9", 325.0, 83.0],
+  ["M9", 325.0, 117.0], ["M9", 325.0, 125.0], ["M9", 325.0, 133.0],
+  ["M9", 325.0, 167.0], ["M9", 325.0, 175.0], ["M9", 325.0, 183.0],
+  ["M9", 325.0, 217.0], ["M9", 325.0, 225.0], ["M9", 325.0, 233.0],
+  ["M9", 425.0, 17.0], ["M9", 425.0, 25.0], ["M9", 425.0, 33.0],
+  ["M9", 425.0, 67.0], ["M9", 425.0, 75.0], ["M9", 425.0, 83.0],
+  ["M9", 425.0, 117.0], ["M9", 425.0, 125.0], ["M9", 425.0, 133.0],
+  ["M9", 425.0, 167.0], ["M9", 425.0, 175.0], ["M9", 425.0, 183.0],
+  ["M9", 425.0, 217.0], ["M9", 425.0, 225.0], ["M9", 425.0, 233.0],
+]
+sources.VSS = [
+  ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
+  ["M9", 75.0, 67.0], ["M9", 75.0, 75.0], ["M9", 75.0, 83.0],
+  ["M9", 75.0, 117.0], ["M9", 75.0, 125.0], ["M9", 75.0, 133.0],
+  ["M9", 75.0, 167.0], ["M9", 75.0, 175.0], ["M9", 75.0, 183.0],
+  ["M9", 75.0, 217.0], ["M9", 75.0, 225.0], ["M9", 75.0, 233.0],
+  ["M9", 175.0, 17.0], ["M9", 175.0, 25.0], ["M9", 175.0, 33.0],
+  ["M9", 175.0, 67.0], ["M9", 175.0, 75.0], ["M9", 175.0, 83.0],
+  ["M9", 175.0, 117.0], ["M9", 175.0, 125.0], ["M9", 175.0, 133.0],
+  ["M9", 175.0, 167.0], ["M9", 175.0, 175.0], ["M9", 175.0, 183.0],
+  ["M9", 175.0, 217.0], ["M9", 175.0, 225.0], ["M9", 175.0, 233.0],
+  ["M9", 275.0, 17.0], ["M9", 275.0, 25.0], ["M9", 275.0, 33.0],
+  ["M9", 275.0, 67.0], ["M9", 275.0, 75.0], ["M9", 275.0, 83.0],
+  ["M9", 275.0, 117.0], ["M9", 275.0, 125.0], ["M9", 275.0, 133.0],
+  ["M9", 275.0, 167.0], ["M9", 275.0, 175.0], ["M9", 275.0, 183.0],
+  ["M9", 275.0, 217.0], ["M9", 275.0, 225.0], ["M9", 275.0, 233.0],
+  ["M9", 375.0, 17.0], ["M9", 375.0, 25.0], ["M9", 375.0, 33.0],
+  ["M9", 375.0, 67.0], ["M9", 375.0, 75.0], ["M9", 375.0, 83.0],
+  ["M9", 375.0, 117.0], ["M9", 375.0, 125.0], ["M9", 375.0, 133.0],
+  ["M9", 375.0, 167.0], ["M9", 375.0, 175.0], ["M9", 375.0, 183.0],
+  ["M9", 375.0, 217.0], ["M9", 375.0, 225.0], ["M9", 375.0, 233.0],
+]
