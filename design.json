@@ -60,6 +60,11 @@
       "sim/fakeram7_64x256.sv",
       "sim/fakeram7_64x28.sv",
       "sim/fakeram_256x64.sv",
+      "tb/rre_tb_pkg.sv",
+      "tb/rre_tb_link.sv",
+      "tb/rre_tb_mem.sv",
+      "tb/rre_tb_apb.sv",
+      "tb/rre_tb_scoreboard.sv",
       "tb/rre_tb.sv"
     ],
     "inc": [
@@ -70,7 +75,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=order",
+      "+test=pool",
+      "+test=starve",
+      "+test=mixed",
+      "+test=ecc",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/plan.rst",

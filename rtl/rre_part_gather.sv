@@ -97,6 +97,8 @@ module rre_part_gather
   entry_t                  second_new;
   entry_t                  head;
   logic [LINE_ID_W:0]      write_ptr;
+  logic [LINE_ID_W:0]      write_ptr_1;
+  logic [LINE_ID_W:0]      write_ptr_2;
   logic [LINE_ID_W:0]      read_ptr;
   logic                    stored;
   logic                    head_keep;
@@ -134,11 +136,22 @@ module rre_part_gather
     store_1 = second_new;
   end
 
+  // Pointers wrap at PART_LINES, which need not be a power of two. The top
+  // bit flips at each wrap and tells a full queue from an empty one.
+  function automatic logic [LINE_ID_W:0] advance(input logic [LINE_ID_W:0] pointer);
+    if (pointer[LINE_ID_W-1:0] == LINE_ID_W'(PART_LINES - 1))
+      return {~pointer[LINE_ID_W], {LINE_ID_W{1'b0}}};
+    return pointer + 1'b1;
+  endfunction
+
+  assign write_ptr_1 = advance(write_ptr);
+  assign write_ptr_2 = advance(write_ptr_1);
+
   always_ff @(posedge clk) begin
     if (store_count != 2'd0)
       queue[write_ptr[LINE_ID_W-1:0]] <= store_0;
     if (store_count == 2'd2)
-      queue[LINE_ID_W'(write_ptr[LINE_ID_W-1:0] + 1'b1)] <= store_1;
+      queue[write_ptr_1[LINE_ID_W-1:0]] <= store_1;
   end
 
   always_ff @(posedge clk) begin
@@ -147,8 +160,13 @@ module rre_part_gather
       read_ptr   <= '0;
       head_valid <= 1'b0;
     end else begin
-      write_ptr  <= write_ptr + (LINE_ID_W+1)'(store_count);
-      read_ptr   <= read_ptr + (LINE_ID_W+1)'(head_from_queue);
+      case (store_count)
+        2'd1:    write_ptr <= write_ptr_1;
+        2'd2:    write_ptr <= write_ptr_2;
+        default: write_ptr <= write_ptr;
+      endcase
+      if (head_from_queue)
+        read_ptr <= advance(read_ptr);
       head_valid <= head_keep | head_from_queue | head_from_new;
     end
   end

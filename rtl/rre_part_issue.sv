@@ -105,6 +105,13 @@ module rre_part_issue
     incoming.last_dw  = line_last_dw;
   end
 
+  // Pointers wrap at PART_LINES, which need not be a power of two.
+  function automatic logic [LINE_ID_W:0] advance(input logic [LINE_ID_W:0] pointer);
+    if (pointer[LINE_ID_W-1:0] == LINE_ID_W'(PART_LINES - 1))
+      return {~pointer[LINE_ID_W], {LINE_ID_W{1'b0}}};
+    return pointer + 1'b1;
+  endfunction
+
   assign queue_empty = (write_ptr == read_ptr);
 
   always_ff @(posedge clk) begin
@@ -117,8 +124,10 @@ module rre_part_issue
       write_ptr <= '0;
       read_ptr  <= '0;
     end else begin
-      write_ptr <= write_ptr + (LINE_ID_W+1)'(push);
-      read_ptr  <= read_ptr + (LINE_ID_W+1)'(pop);
+      if (push)
+        write_ptr <= advance(write_ptr);
+      if (pop)
+        read_ptr <= advance(read_ptr);
     end
   end
 

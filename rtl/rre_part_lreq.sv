@@ -68,6 +68,7 @@ module rre_part_lreq
   logic [LINE_ID_W-1:0]  next_line;      // lowest free id, ready for the next first beat
   logic                  next_valid;
   logic                  allocate;
+  logic [63:0]           free_padded;    // ids from PART_LINES up never free
   logic [7:0]            group_free;
   logic [7:0][2:0]       group_lowest;
   logic [2:0]            lowest_group;
@@ -83,13 +84,15 @@ module rre_part_lreq
       free_next[release_line] = 1'b1;
   end
 
+  assign free_padded = 64'(free_next);
+
   // two-level search keeps the encoder shallow
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      group_free[g] = |free_next[8*g +: 8];
+      group_free[g] = |free_padded[8*g +: 8];
       group_lowest[g] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
-        if (free_next[8*g + i])
+        if (free_padded[8*g + i])
           group_lowest[g] = 3'(i);
       end
     end
