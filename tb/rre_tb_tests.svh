@@ -1,0 +1,718 @@
+  // MODEL SETTINGS BEFORE THE FIRST RESET
+  // Initial credits are given when the ready levels rise, so they are set here.
+  function automatic void setup_models();
+    if (test_name == "starve") begin
+      u_mem.set_initial_credits(2);
+      u_link.tx_initial_credits = 5;
+    end
+  endfunction
+
+  // HELPERS FOR TESTS
+  task automatic wait_done(int source, int tag, int limit);
+    int start;
+    start = cycle;
+    while (!u_sb.done_cycle_of.exists(tag_key(source, tag))) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("source %0d tag %0d not answered within %0d cycles", source, tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int issue_latency(int source, int tag);
+    if (!u_sb.issue_latency_of.exists(tag_key(source, tag)))
+      return -1;
+    return u_sb.issue_latency_of[tag_key(source, tag)];
+  endfunction
+
+  function automatic bit issued(int source, int tag);
+    return u_sb.issue_cycle_of.exists(tag_key(source, tag));
+  endfunction
+
+  function automatic int completed(int first_source, int last_source);
+    int total;
+    total = 0;
+    for (int s = first_source; s <= last_source; s++)
+      total += u_sb.done_per_source[s];
+    return total;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    real cycles_per_line;
+    int  count;
+
+    u_mem.set_latency(60, 250);
+    u_mem.set_credit_return(1, 3);
+    u_link.tx_return_min = 1;
+    u_link.tx_return_max = 4;
+    u_sb.record_sop = 1;
+
+    for (int i = 0; i < 1200; i++)
+      send(0, 0, i % 8, (64'h10_0000 + longint'(i)) << 7, 32);
+    wait_idle(20000);
+
+    count = u_sb.read_sop_cycles.size();
+    if (count < 1200) begin
+      fail($sformatf("workload saw %0d read lines, expected 1200", count));
+      return;
+    end
+    cycles_per_line = real'(u_sb.read_sop_cycles[1100] - u_sb.read_sop_cycles[100]) / 1000.0;
+    $display("FIGURE read_line_cycles %.2f", cycles_per_line);
+    if (cycles_per_line > 4.0)
+      fail($sformatf("sustained read rate %.2f cycles a line, above 4", cycles_per_line));
+    check_counters(0);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int              issue_max;
+    int              return_max;
+    longint unsigned address;
+    int              dwords;
+
+    u_mem.set_latency(20, 20);
+    issue_max = -1;
+    return_max = -1;
+    for (int probe = 0; probe < 12; probe++) begin
+      address = fold_line(64'h1_0000, probe, probe % 4);
+      case (probe / 4)
+        0: dwords = 32;
+        1: begin
+          address += 64;
+          dwords = 8;
+        end
+        default: begin
+          address += 100;
+          dwords = 1;
+        end
+      endcase
+      send(0, 0, probe, address, dwords);
+      wait_idle(500);
+      wait_cycles(20);
+      if (u_sb.last_issue_latency > issue_max)
+        issue_max = u_sb.last_issue_latency;
+      if (u_sb.last_return_latency > return_max)
+        return_max = u_sb.last_return_latency;
+    end
+
+    $display("FIGURE read_issue_cycles %0d", issue_max);
+    $display("FIGURE line_return_cycles %0d", return_max);
+    if (issue_max < 0 || issue_max > 9)
+      fail($sformatf("read issue latency %0d cycles, limit 9", issue_max));
+    if (return_max < 0 || return_max > 11)
+      fail($sformatf("line return latency %0d cycles, limit 11", return_max));
+  endtask
+
+  // ORDERING
+  // A relaxed request of the source must issue at once while its ordered read waits.
+  task automatic order_relaxed_passes(bit first_ordered, bit third_write);
+    longint unsigned held;
+    longint unsigned other;
+    int              write_tag;
+    int              read_tag;
+    int              pass_tag;
+
+    held = fold_line(64'h2000, random_range(0, 500), 1);
+    other = fold_line(64'h2800, random_range(0, 500), 2);
+    u_mem.hold_line(held, cycle + 600);
+    send(1, first_ordered, 3, held, 32);
+    write_tag = last_tag;
+    send(0, 1, 3, held, 32);
+    read_tag = last_tag;
+    send(third_write, 0, 3, other, 8, 40);
+    pass_tag = last_tag;
+
+    wait_done(3, pass_tag, 400);
+    if (issued(3, read_tag))
+      fail("ordered read issued before the write it follows was acknowledged");
+    if (!third_write && (issue_latency(3, pass_tag) < 0 || issue_latency(3, pass_tag) > 9))
+      fail($sformatf("relaxed read behind a waiting ordered read issued after %0d cycles, limit 9",
+                     issue_latency(3, pass_tag)));
+    wait_idle(2000);
+    if (u_sb.done_cycle_of[tag_key(3, pass_tag)] >= u_sb.ack_cycle_of[tag_key(3, write_tag)])
+      fail("relaxed request finished only after the held write was acknowledged");
+  endtask
+
+  // A relaxed write held in the split must still fence the ordered read behind it.
+  task automatic order_split_stall(int stalled_part, int write_part);
+    longint unsigned address;
+
+    u_mem.credit_hold_until[stalled_part] = cycle + 1000000;
+    for (int i = 0; i < 6; i++)
+      send(0, 0, 9, fold_line(64'h3000 + longint'(stalled_part) * 64, i, stalled_part), 32);
+    address = fold_line(64'h3800 + longint'(write_part) * 64, 0, write_part) + 32;
+    send(1, 0, 5, address, 8);
+    send(0, 1, 5, address, 8);
+    wait_cycles(150);
+    u_mem.credit_hold_until[stalled_part] = 0;
+    wait_idle(4000);
+  endtask
+
+  task automatic order_model_cases();
+    longint unsigned held;
+    longint unsigned line_x;
+
+    // C1: ordered reads and an ordered write queue behind a waiting head, another source streams
+    held = fold_line(64'h4400, 0, 0);
+    u_mem.hold_line(held, cycle + 200);
+    send(1, 0, 10, held, 8);
+    send(0, 1, 10, fold_line(64'h4400, 1, 1), 16);
+    send(0, 1, 10, fold_line(64'h4400, 2, 2), 16);
+    send(1, 1, 10, fold_line(64'h4400, 3, 3), 32);
+    send(0, 0, 11, fold_line(64'h4400, 4, 0), 32);
+    wait_idle(2000);
+
+    // C2: ordered read, then an ordered write in the next cycle with its data five cycles on
+    send(0, 1, 10, fold_line(64'h4400, 5, 1), 32);
+    send(1, 1, 10, fold_line(64'h4400, 6, 2), 8, 0, 5);
+    wait_idle(2000);
+
+    // C3: relaxed write in the cycle the ordered read is granted, then an ordered read of its line
+    line_x = fold_line(64'h4400, 7, 3);
+    u_mem.hold_line(line_x, cycle + 300);
+    send(0, 1, 12, fold_line(64'h4400, 8, 0), 32);
+    send(1, 0, 12, line_x, 32, 1);
+    send(0, 1, 12, line_x, 32);
+    wait_idle(2000);
+    send(1, 0, 12, line_x + 32, 8);
+    send(0, 1, 12, line_x, 32, 2);
+    wait_idle(2000);
+
+    // C4: relaxed reads of two sources with empty lists in consecutive cycles
+    send(0, 0, 13, fold_line(64'h4400, 9, 1) + 12, 5);
+    send(0, 0, 14, fold_line(64'h4400, 10, 2) + 40, 9);
+    wait_idle(2000);
+
+    // C5: ordered read, then a relaxed read of the source with its relaxed list empty
+    send(0, 1, 15, fold_line(64'h4400, 11, 0), 32);
+    send(0, 0, 15, fold_line(64'h4400, 12, 3), 32);
+    wait_idle(2000);
+
+    // C6: line limit 1 with responses held, three reads of one source to one partition
+    set_credit(64, 1);
+    u_mem.response_hold_until[2] = cycle + 150;
+    send(0, 0, 16, fold_line(64'h4400, 13, 2), 32);
+    send(0, 0, 16, fold_line(64'h4400, 14, 2), 32);
+    send(0, 0, 16, fold_line(64'h4400, 15, 2), 32, 1);
+    wait_idle(2000);
+    set_credit(64, 64);
+  endtask
+
+  task automatic test_order();
+    longint unsigned address;
+    int              write_tag;
+
+    u_mem.set_latency(10, 40);
+
+    // R3
+    order_relaxed_passes(0, 0);
+    order_relaxed_passes(1, 0);
+    order_relaxed_passes(1, 1);
+
+    // R4 with the split held by a partition out of memory credits
+    set_credit(64, 2);
+    order_split_stall(1, 3);
+    order_split_stall(2, 2);
+    set_credit(64, 64);
+
+    // R13: link pauses between a write header and its data
+    address = fold_line(64'h4000, 0, 2) + 40;
+    send(1, 0, 7, address, 24, 0, 40);
+    write_tag = last_tag;
+    send(0, 1, 7, address, 24);
+    send(0, 0, 8, fold_line(64'h4000, 1, 2) + 40, 24);
+    wait_cycles(30);
+    if (issued(7, write_tag))
+      fail("write issued while the link was still pausing before its data");
+    wait_idle(2000);
+    send(1, 1, 7, address + 200, 40, 0, 25);
+    send(1, 0, 7, address + 8, 2, 10, 30);
+    send(0, 1, 7, address, 64);
+    wait_idle(2000);
+
+    // cases found by the release pipeline models
+    order_model_cases();
+
+    // many sources on few lines with mixed ordering
+    u_mem.set_latency(5, 150);
+    for (int i = 0; i < 300; i++)
+      send_random(4, 64'h5000, 16, 40, 50, 64, 10);
+    wait_idle(20000);
+    check_counters(0);
+  endtask
+
+  // POOL AND STAGING
+  task automatic test_pool();
+    longint unsigned held;
+    int              done_before;
+    int              dwords;
+
+    // R1: one source's ordered requests wait while others stream
+    u_mem.set_latency(20, 60);
+    held = fold_line(64'h6000, 0, 0);
+    u_mem.hold_line(held, cycle + 1000000);
+    send(1, 0, 0, held, 32);
+    for (int i = 0; i < 200; i++) begin
+      dwords = random_range(1, 64);
+      send(0, 1, 0, free_read_address(64'h6100, 1024, dwords), dwords);
+    end
+    done_before = completed(1, 8);
+    for (int i = 0; i < 500; i++) begin
+      dwords = random_range(1, 64);
+      send(0, 0, 1 + i % 8, free_read_address(64'h7000, 4096, dwords), dwords);
+    end
+    for (int t = 0; t < 8000 && completed(1, 8) - done_before < 500; t++)
+      @(posedge clk);
+    if (completed(1, 8) - done_before != 500)
+      fail($sformatf("%0d of 500 relaxed requests of other sources completed behind a stalled source",
+                     completed(1, 8) - done_before));
+    if (u_sb.done_per_source[0] != 0)
+      fail("stalled source completed a request before its write was acknowledged");
+    u_mem.hold_line(held, 0);
+    wait_idle(10000);
+    check_rx_credits_full();
+
+    // R2: aligned 32-byte writes pile up behind a stalled split
+    set_credit(64, 1);
+    u_mem.credit_hold_until[2] = cycle + 1000000;
+    for (int i = 0; i < 4; i++)
+      send(0, 0, 10, fold_line(64'h8000, i, 2), 32);
+    for (int i = 0; i < 300; i++)
+      send(1, 0, 11 + i % 4, fold_line(64'h9000, i, i % 4), 8);
+    wait_cycles(900);
+    if (u_link.pending() == 0)
+      fail("staging took more write flits than it has slots");
+    u_mem.credit_hold_until[2] = 0;
+    wait_idle(20000);
+    set_credit(64, 64);
+    for (int i = 0; i < 300; i++)
+      send(0, 0, 15, fold_line(64'h9000, i, i % 4), chance(50) ? 8 : 32);
+    wait_idle(20000);
+    check_rx_credits_full();
+    check_counters(0);
+  endtask
+
+  // MEMORY CREDIT STARVATION
+  bit stress_running = 0;
+
+  task automatic stress_controller();
+    int part;
+    while (stress_running) begin
+      wait_cycles(random_range(200, 500));
+      part = random_range(0, 3);
+      u_mem.credit_hold_until[part] = cycle + random_range(100, 400);
+      if (chance(40))
+        u_mem.response_hold_until[random_range(0, 3)] = cycle + random_range(50, 300);
+      if (chance(30))
+        u_link.tx_hold_until = cycle + random_range(30, 200);
+    end
+  endtask
+
+  task automatic test_starve();
+    u_mem.set_latency(5, 400);
+    u_mem.set_credit_return(1, 16);
+    u_link.tx_return_min = 1;
+    u_link.tx_return_max = 24;
+    u_link.rx_gap_percent = 10;
+    stress_running = 1;
+    fork
+      stress_controller();
+    join_none
+    for (int batch = 0; batch < 10; batch++) begin
+      for (int i = 0; i < 50; i++)
+        send_random(12, 64'ha000, 48, 45, 30, 64, 5);
+      wait_cycles(random_range(50, 400));
+    end
+    wait_idle(60000);
+    stress_running = 0;
+    check_counters(0);
+  endtask
+
+  // RANDOM CONFIGURATIONS
+  task automatic test_mixed();
+    int limits[6] = '{1, 2, 8, 32, 64, 200};
+    int line_limits[5] = '{1, 3, 16, 64, 100};
+    int line_limit;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      set_ctrl(random_range(0, 3), random_range(0, 3), random_range(0, 3), 1);
+      line_limit = line_limits[random_range(0, 4)];
+      set_credit(limits[random_range(0, 5)], line_limit);
+
+      // a line limit of a few lines serializes each partition, so memory answers faster
+      u_mem.set_latency(random_range(2, 30), line_limit < 8 ? 40 : random_range(40, 300));
+      u_mem.single_percent = 3;
+      u_link.tx_return_min = random_range(1, 4);
+      u_link.tx_return_max = random_range(4, 30);
+      for (int i = 0; i < 150; i++)
+        send_random(32, 64'h2_0000 + longint'(phase) * 64'h1_0000, 128, 40, 40, 64, 5);
+      wait_idle(30000);
+      check_counters(1);
+    end
+    // credits held above a lowered limit drain before the block grants again
+    set_ctrl(0, 0, 0, 1);
+    set_credit(64, 64);
+    for (int i = 0; i < 260; i++)
+      send(1, 0, i % 32, (64'h6_0000 + longint'(i)) << 7, 1);
+    wait_idle(4000);
+    check_rx_credits_full();
+  endtask
+
+  // CORE RESET
+  int reset_read_done = 0;
+
+  task automatic test_reset_core();
+    int              probe_tag;
+    longint unsigned probe;
+
+    set_ctrl(1, 0, 2, 0);
+    set_credit(32, 40);
+    u_mem.set_latency(80, 300);
+    for (int i = 0; i < 200; i++)
+      send_random(8, 64'hb000, 64, 40, 30, 64, 0);
+    wait_cycles(600);
+    if (u_mem.pending_count() == 0)
+      fail("no memory response in flight when the core reset starts");
+
+    // core reset alone, with an APB access waiting through it
+    reset_read_done = 0;
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(4);
+        u_apb.post(0, REG_ID, ID_VALUE, 32'hffff_ffff, 0, 0, 0);
+        u_apb.post(0, 12'h030, '0, 32'hffff_ffff, 1, 0, 0);
+        u_apb.post(0, REG_CTRL, CTRL_RESET, 32'hffff_ffff, 0, -1, 0);
+        apb_sync();
+        reset_read_done = cycle;
+      end
+    join_none
+    wait (rst_n == 1'b0);
+    wait_cycles(3);
+    probe = fold_line(64'hb000, 7, 2);
+    send(0, 0, 4, probe, 32);
+    probe_tag = last_tag;
+    wait (rst_n == 1'b1);
+    wait_ready(100);
+    wait_done(4, probe_tag, 600);
+    if (u_sb.first_header_cycle != u_link.first_credit_cycle + 1)
+      fail($sformatf("first flit after reset sampled at cycle %0d, first credit at %0d",
+                     u_sb.first_header_cycle, u_link.first_credit_cycle));
+    wait (reset_read_done != 0);
+    if (reset_read_done <= reset_release_cycle)
+      fail("CTRL read completed while the core was in reset");
+    wait_idle(5000);
+    for (int t = 0; t < 2000 && u_mem.pending_count() > 0; t++)
+      @(posedge clk);
+    wait_cycles(20);
+    if (u_sb.stale_responses == 0)
+      fail("no stale response reached the block after the reset");
+    reg_expect(REG_CREDIT, CREDIT_RESET);
+    check_counters(1);
+    check_rx_credits_full();
+
+    // traffic after the reset, then a reset while a write waits for its data
+    for (int i = 0; i < 100; i++)
+      send_random(8, 64'hb000, 64, 40, 30, 64, 0);
+    send(1, 0, 6, fold_line(64'hb000, 9, 1), 64, 0, 300);
+    wait_cycles(400);
+
+    // a CREDIT write in flight as the reset asserts acts after it
+    u_apb.post(1, REG_CREDIT, {17'd0, 7'd20, 8'd16}, '0, 0, -1, 0);
+    @(posedge apb_pclk);
+    core_reset(8);
+    wait_ready(100);
+    apb_sync();
+    reg_expect(REG_CREDIT, {17'd0, 7'd20, 8'd16});
+    set_credit(64, 64);
+    send(1, 0, 6, fold_line(64'hb000, 9, 1), 64);
+    for (int i = 0; i < 100; i++)
+      send_random(8, 64'hb000, 64, 40, 30, 64, 0);
+    wait_idle(20000);
+    for (int t = 0; t < 2000 && u_mem.pending_count() > 0; t++)
+      @(posedge clk);
+    wait_cycles(20);
+    check_counters(0);
+  endtask
+
+  // APB RESET
+  bit traffic_running = 0;
+
+  task automatic background_traffic(int batches);
+    traffic_running = 1;
+    for (int b = 0; b < batches; b++) begin
+      for (int i = 0; i < 20; i++)
+        send_random(8, 64'hd000, 64, 40, 30, 64, 0);
+      wait_cycles(80);
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic test_reset_apb();
+    int offset;
+
+    set_ctrl(0, 0, 3, 1);
+    set_credit(48, 50);
+    u_mem.set_latency(20, 200);
+    fork
+      background_traffic(20);
+    join_none
+
+    for (int k = 0; k < 8; k++) begin
+      // cut an access short at a different point of its crossing each time
+      if (k % 2 == 1)
+        u_apb.post(1, REG_CREDIT, {17'd0, 7'd50, 8'd48}, '0, 0, -1, 1);
+      else if (k % 4 == 0)
+        u_apb.post(0, REG_LINES_DONE, '0, '0, 0, -1, 1);
+      else
+        u_apb.post(0, REG_CTRL, {25'd0, 1'b1, 2'd3, 2'd0, 2'd0}, 32'hffff_ffff, 0, -1, 1);
+      offset = k;
+      repeat (offset) @(posedge apb_pclk);
+      #(1.3 + 0.7 * k);
+      apb_presetn = 1'b0;
+      repeat (3) @(posedge apb_pclk);
+      #(2.9);
+      apb_presetn = 1'b1;
+      apb_sync();
+
+      // first access right after the release
+      reg_expect(REG_CREDIT, {17'd0, 7'd50, 8'd48});
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_CTRL, {25'd0, 1'b1, 2'd3, 2'd0, 2'd0});
+      wait_cycles(random_range(20, 200));
+    end
+
+    wait (!traffic_running);
+    wait_idle(20000);
+    check_counters(1);
+    check_rx_credits_full();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    u_mem.set_latency(5, 60);
+
+    // random errors with correction on
+    u_mem.single_percent = 8;
+    u_mem.double_percent = 4;
+    u_mem.wide_percent = 2;
+    u_mem.slice_percent = 3;
+    u_mem.ack_slice_percent = 5;
+    for (int i = 0; i < 300; i++)
+      send_random(8, 64'hc000, 64, 25, 20, 64, 0);
+    wait_idle(20000);
+    if (u_sb.corrected == 0 || u_sb.uncorrectable == 0 || u_sb.memory_errors == 0)
+      fail("error injection left a kind of error untried");
+    check_counters(1);
+
+    // every check bit and a spread of data bits, one sector at a time
+    u_mem.single_percent = 0;
+    u_mem.double_percent = 0;
+    u_mem.wide_percent = 0;
+    u_mem.slice_percent = 0;
+    u_mem.ack_slice_percent = 0;
+    for (int k = 0; k < 10; k++)
+      u_mem.forced_flips.push_back(256 + k);
+    for (int k = 0; k < 256; k += 17)
+      u_mem.forced_flips.push_back(k);
+    u_mem.forced_flips.push_back(255);
+    for (int k = 0; k < 27; k++) begin
+      send(0, 0, k % 4, fold_line(64'hc800, k, k % 4) + longint'(32 * (k % 4)), 8);
+      wait_idle(500);
+    end
+    if (u_sb.corrected != 27)
+      fail($sformatf("%0d of 27 forced single-bit errors corrected", u_sb.corrected));
+    check_counters(1);
+
+    // correction off passes data through as stored
+    set_ctrl(0, 0, 0, 0);
+    u_mem.single_percent = 8;
+    u_mem.double_percent = 4;
+    u_mem.wide_percent = 2;
+    u_mem.slice_percent = 3;
+    u_mem.ack_slice_percent = 5;
+    for (int i = 0; i < 200; i++)
+      send_random(8, 64'hc000, 64, 25, 20, 64, 0);
+    wait_idle(20000);
+    check_counters(1);
+
+    set_ctrl(0, 0, 0, 1);
+    u_mem.single_percent = 0;
+    u_mem.double_percent = 0;
+    u_mem.wide_percent = 0;
+    u_mem.slice_percent = 0;
+    u_mem.ack_slice_percent = 0;
+    for (int i = 0; i < 50; i++)
+      send_random(8, 64'hc000, 64, 25, 20, 64, 0);
+    wait_idle(20000);
+    check_counters(0);
+  endtask
+
+  // APB REGISTERS, HASH AND ORDER MODES
+  task automatic hash_round(int hash_mode, int fixed_part);
+    longint unsigned line;
+    longint unsigned address;
+    int              dwords;
+    set_ctrl(hash_mode, 0, fixed_part, 1);
+    for (int i = 0; i < 24; i++) begin
+      line = {random32(), random32()} & 64'h1_ffff_fff0;
+      if (i < 4)
+        line = 64'h1_ffff_fff0 - longint'(i * 16);
+      dwords = random_range(1, 64);
+      address = (line << 7) + longint'(random_range(0, 31) * 4);
+      send(i % 2 == 1 || !u_sb.read_lines_free(address, dwords), 0, i, address, dwords);
+    end
+
+    // requests that wrap from the top of the address space to 0
+    send(1, 0, 24, 64'hff_ffff_ff40, 64);
+    send(0, 1, 24, 64'hff_ffff_ffc4, 40);
+    send(1, 0, 25, 64'hff_ffff_fffc, 2);
+    wait_idle(2000);
+  endtask
+
+  // Order mode check: a read behind a held write of its source.
+  task automatic order_mode_round(int order_mode, bit header_ordered, bit expect_wait);
+    longint unsigned held;
+    int              write_tag;
+    int              read_tag;
+    set_ctrl(0, order_mode, 0, 1);
+    held = fold_line(64'he000, random_range(0, 100), 0);
+    u_mem.hold_line(held, cycle + 400);
+    send(1, header_ordered, 20, held, 8);
+    write_tag = last_tag;
+    send(0, header_ordered, 20, fold_line(64'he100, random_range(0, 100), 1), 8, 20);
+    read_tag = last_tag;
+    wait_cycles(100);
+    if (expect_wait && issued(20, read_tag))
+      fail($sformatf("order mode %0d: read issued before the held write was acknowledged", order_mode));
+    if (!expect_wait && (issue_latency(20, read_tag) < 0 || issue_latency(20, read_tag) > 9))
+      fail($sformatf("order mode %0d: read waited behind the held write (%0d cycles)", order_mode,
+                     issue_latency(20, read_tag)));
+    wait_idle(2000);
+  endtask
+
+  // All reads go to the fixed partition, so lines in flight pile up to the limit.
+  task automatic line_limit_round(int limit, int count, int latency, int expected);
+    set_credit(64, limit);
+    u_mem.set_latency(latency, latency);
+    u_sb.max_open_lines = 0;
+    for (int i = 0; i < count; i++)
+      send(0, 0, i % 32, (64'h3_2000 + longint'(i)) << 7, 32);
+    wait_idle(8000);
+    if (u_sb.max_open_lines != expected)
+      fail($sformatf("line limit %0d: %0d lines in flight at most, expected %0d", limit, u_sb.max_open_lines,
+                     expected));
+  endtask
+
+  task automatic test_apb();
+    int          dwords;
+    logic [11:0] unmapped[10] = '{12'h024, 12'h028, 12'h040, 12'h400, 12'h7fc, 12'hffc, 12'h001, 12'h006,
+                                  12'h00b, 12'h021};
+
+    // reset values
+    wait_cycles(40);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_CREDIT, CREDIT_RESET);
+    reg_expect(REG_STATUS, 32'h3);
+    check_counters(0);
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'hffff_ffff);
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h3);
+
+    // unmapped and unaligned addresses
+    foreach (unmapped[k]) begin
+      u_apb.post(0, unmapped[k], '0, 32'hffff_ffff, 1, 0, 0);
+      u_apb.post(1, unmapped[k], 32'hffff_ffff, '0, 1, 0, 0);
+    end
+    apb_sync();
+    reg_expect(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_CREDIT, CREDIT_RESET);
+    check_counters(0);
+
+    // fields read back as written, unlisted bits as 0
+    reg_write(REG_CTRL, 32'hffff_ffff);
+    reg_expect(REG_CTRL, 32'h7f);
+    reg_write(REG_CTRL, 32'h0000_0035);
+    reg_expect(REG_CTRL, 32'h35);
+    set_credit(8'hff, 7'h7f);
+    reg_expect(REG_CREDIT, 32'h7fff);
+    set_credit(8'h11, 7'h2a);
+    reg_expect(REG_CREDIT, 32'h2a11);
+    set_credit(0, 7'h64);
+    reg_expect(REG_CREDIT, 32'h6400);
+    set_ctrl(0, 0, 0, 1);
+    set_credit(64, 64);
+
+    // hash modes
+    hash_round(0, 0);
+    hash_round(1, 2);
+    for (int part = 0; part < 4; part++)
+      hash_round(2, part);
+    hash_round(3, 1);
+
+    // order modes
+    order_mode_round(0, 1, 1);
+    order_mode_round(0, 0, 0);
+    order_mode_round(1, 0, 1);
+    order_mode_round(2, 1, 0);
+    order_mode_round(3, 1, 1);
+    order_mode_round(3, 0, 0);
+    set_ctrl(0, 0, 0, 1);
+
+    // status shows traffic in flight
+    u_mem.hold_line(64'h3_0000 << 7, cycle + 400);
+    send(0, 0, 1, 64'h3_0000 << 7, 32);
+    wait_cycles(60);
+    reg_expect(REG_STATUS, 32'h1);
+    wait_idle(2000);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h3);
+
+    // rx credit limit, 0 acting as 1
+    set_credit(4, 64);
+    for (int i = 0; i < 100; i++) begin
+      dwords = random_range(1, 64);
+      send(0, 0, i % 32, free_read_address(64'h3_1000, 4096, dwords), dwords);
+    end
+    wait_idle(4000);
+    check_rx_credits_full();
+    set_credit(0, 64);
+    for (int i = 0; i < 20; i++) begin
+      dwords = random_range(1, 16);
+      send(i % 2, 0, i % 32, free_read_address(64'h3_1000, 4096, dwords), dwords);
+    end
+    wait_idle(4000);
+    check_rx_credits_full();
+    set_credit(200, 64);
+    check_rx_credits_full();
+    set_credit(64, 64);
+    for (int i = 0; i < 220; i++) begin
+      dwords = random_range(1, 64);
+      send(0, 0, i % 32, free_read_address(64'h3_1000, 4096, dwords), dwords);
+    end
+    wait_idle(6000);
+    check_rx_credits_full();
+
+    // line limit, 0 acting as 1 and large values as 64
+    set_ctrl(2, 0, 1, 1);
+    line_limit_round(1, 12, 60, 1);
+    line_limit_round(0, 12, 60, 1);
+    line_limit_round(3, 24, 60, 3);
+    line_limit_round(100, 80, 300, rre_pkg::PART_LINES);
+    set_credit(64, 64);
+    set_ctrl(0, 0, 0, 1);
+    u_mem.set_latency(8, 40);
+
+    // counters clear on write
+    u_mem.forced_flips.push_back(7);
+    u_mem.forced_flips.push_back(260);
+    send(0, 0, 2, 64'h3_3000 << 7, 32);
+    wait_idle(1000);
+    check_counters(1);
+  endtask
