@@ -78,12 +78,14 @@
       "+test=latency",
       "+test=order",
       "+test=pool",
-      "+test=starve",
-      "+test=mixed",
+      "+test=starve +seed=1",
+      "+test=starve +seed=2",
+      "+test=mixed +seed=3",
+      "+test=reset_core",
+      "+test=reset_apb",
       "+test=ecc",
       "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb"
+      "+test=order +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -130,7 +130,7 @@ module rre_tb;
   logic [1:0] cfg_fixed_part = 2'd0;
   logic       cfg_ecc_enable = 1'b1;
   logic [7:0] cfg_rx_limit = 8'd64;
-  logic [6:0] cfg_line_limit = 7'd64;
+  logic [6:0] cfg_line_limit = 7'(rre_pkg::PART_LINES);
 
   rre_tb_link u_link (
     .clk       (clk),
@@ -351,7 +351,7 @@ module rre_tb;
     cfg_fixed_part = 2'd0;
     cfg_ecc_enable = 1'b1;
     cfg_rx_limit = 8'd64;
-    cfg_line_limit = 7'd64;
+    cfg_line_limit = 7'(rre_pkg::PART_LINES);
   endfunction
 
   // Counters must match the scoreboard, then read zero after a write clears them.
@@ -531,8 +531,16 @@ module rre_tb;
 
     setup_models();
 
-    // power-on reset of both domains
-    #(20.3);
+    // POWER-ON RESET OF BOTH DOMAINS
+    // The resets fall once before the first clock edge, because a level that is low from
+    // time 0 gives the synchronizers no edge to assert on.
+    #0.1;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #(20.1);
     apb_presetn = 1'b1;
     #(7.1);
     rst_n = 1'b1;

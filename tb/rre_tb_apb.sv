@@ -40,7 +40,6 @@ module rre_tb_apb
   // RESULT OF THE LAST ACCESS
   logic [31:0] result_data = '0;
   bit          result_error = 0;
-  bit          result_completed = 0;
   int          wait_cycles = 0;
 
   int state = IDLE;
@@ -72,7 +71,6 @@ module rre_tb_apb
   function automatic void complete(bit completed);
     string name;
     name = $sformatf("APB %s of 0x%03h", current.write ? "write" : "read", current.address);
-    result_completed = completed;
     finished++;
     if (!completed) begin
       if (!current.may_abort)
@@ -93,7 +91,7 @@ module rre_tb_apb
   always @(posedge pclk) begin
     if (!presetn) begin
       reset_edges++;
-      if (reset_edges >= 2 && (pready || pslverr))
+      if (reset_edges >= 3 && (pready || pslverr))
         fail("apb_pready or apb_pslverr high while apb_presetn is low");
       if (state != IDLE)
         complete(0);

@@ -127,8 +127,8 @@ module rre_tb_scoreboard
   // RESET GENERATION
   bit in_reset = 1;                    // nothing is judged before the first reset
   int reset_edges = 0;
-  bit generation_known = 0;
-  bit generation = 0;
+  bit generation_known[4];             // each partition keeps its own generation bit
+  bit generation[4];
 
   // PACKET ASSEMBLY
   int                packet_line = -1;
@@ -163,6 +163,8 @@ module rre_tb_scoreboard
   initial begin
     for (int p = 0; p < ports; p++) begin
       mem_credits[p] = 0;
+      generation_known[p] = 0;
+      generation[p] = 0;
       for (int l = 0; l < line_ids; l++)
         slots[p][l].open = 0;
     end
@@ -469,8 +471,8 @@ module rre_tb_scoreboard
 
   // LINE MATCHING
   // A memory request names its line only by line id. A write line is found by address and
-  // data. Reads of one line by several requests cannot be told apart at the port, so a read
-  // line id collects its sectors and is claimed by the packet that carries its data.
+  // data. A read line id collects its sectors and is claimed later by the packet of its
+  // line, which is unique because the tests keep one read of a line in flight at most.
   function automatic bit write_matches(int uid, int s, logic [319:0] beat);
     if (beat[273:266] != lines[uid].dwords[s])
       return 0;
@@ -544,7 +546,6 @@ module rre_tb_scoreboard
     longint unsigned line_address;
     int              uid;
     int              id;
-    int              key;
     string           fault;
     logic [255:0]    expected;
 
@@ -554,11 +555,11 @@ module rre_tb_scoreboard
     sector = longint'(beat[317:283]);
     line_address = sector >> 2;
 
-    if (generation_known && beat[318] != generation)
-      fail($sformatf("mem%0d request carries reset generation %0d, expected %0d", p, beat[318], generation));
-    if (!generation_known) begin
-      generation_known = 1;
-      generation = beat[318];
+    if (generation_known[p] && beat[318] != generation[p])
+      fail($sformatf("mem%0d request carries reset generation %0d, expected %0d", p, beat[318], generation[p]));
+    if (!generation_known[p]) begin
+      generation_known[p] = 1;
+      generation[p] = beat[318];
     end
     if (beat[319])
       fail($sformatf("mem%0d request reserved bit set", p));
@@ -664,7 +665,7 @@ module rre_tb_scoreboard
     line_id = int'(beat[271:266]);
     s = int'(beat[273:272]);
 
-    if (!generation_known || beat[276] != generation) begin
+    if (!generation_known[p] || beat[276] != generation[p]) begin
       stale_responses++;
       return;
     end
@@ -815,8 +816,7 @@ module rre_tb_scoreboard
                      packet_data[bad_sector][32*bad_dword +: 32], slot.data[bad_sector][32*bad_dword +: 32]);
   endfunction
 
-  // Claim the memory line that a read packet carries. Reads of one line cannot be told apart
-  // at the port, so a slot that also keeps the ordering rule is preferred.
+  // Claim the memory line that a read packet carries, and judge its order there.
   function automatic string claim_read(int uid, output int last_response);
     line_t l;
     string reason;
@@ -972,13 +972,13 @@ module rre_tb_scoreboard
       for (int p = 0; p < ports; p++)
         if (mem_req_valid[p] && mem_ready[p] && mem_req_data[p][274])
           take_write_in_reset(mem_req_data[p]);
-      if (reset_edges >= 3 && (tx_valid || rx_ready || rx_credit || mem_req_valid != 0 || mem_ready != 0))
+      if (reset_edges >= 4 && (tx_valid || rx_ready || rx_credit || mem_req_valid != 0 || mem_ready != 0))
         fail("outputs active while rst_n is held low");
     end else begin
       if (rst_n && in_reset) begin
         in_reset = 0;
-        if (generation_known)
-          generation = ~generation;
+        for (int p = 0; p < ports; p++)
+          generation[p] = ~generation[p];
       end
 
       // memory responses, before requests of the same edge

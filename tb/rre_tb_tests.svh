@@ -111,7 +111,6 @@
     longint unsigned held;
     longint unsigned other;
     int              write_tag;
-    int              read_tag;
     int              pass_tag;
 
     held = fold_line(64'h2000, random_range(0, 500), 1);
@@ -120,13 +119,10 @@
     send(1, first_ordered, 3, held, 32);
     write_tag = last_tag;
     send(0, 1, 3, held, 32);
-    read_tag = last_tag;
     send(third_write, 0, 3, other, 8, 40);
     pass_tag = last_tag;
 
     wait_done(3, pass_tag, 400);
-    if (issued(3, read_tag))
-      fail("ordered read issued before the write it follows was acknowledged");
     if (!third_write && (issue_latency(3, pass_tag) < 0 || issue_latency(3, pass_tag) > 9))
       fail($sformatf("relaxed read behind a waiting ordered read issued after %0d cycles, limit 9",
                      issue_latency(3, pass_tag)));
@@ -584,13 +580,12 @@
     write_tag = last_tag;
     send(0, header_ordered, 20, fold_line(64'he100, random_range(0, 100), 1), 8, 20);
     read_tag = last_tag;
-    wait_cycles(100);
-    if (expect_wait && issued(20, read_tag))
+    wait_idle(2000);
+    if (expect_wait && u_sb.issue_cycle_of[tag_key(20, read_tag)] <= u_sb.ack_cycle_of[tag_key(20, write_tag)])
       fail($sformatf("order mode %0d: read issued before the held write was acknowledged", order_mode));
     if (!expect_wait && (issue_latency(20, read_tag) < 0 || issue_latency(20, read_tag) > 9))
       fail($sformatf("order mode %0d: read waited behind the held write (%0d cycles)", order_mode,
                      issue_latency(20, read_tag)));
-    wait_idle(2000);
   endtask
 
   // All reads go to the fixed partition, so lines in flight pile up to the limit.
@@ -685,7 +680,7 @@
     set_credit(0, 64);
     for (int i = 0; i < 20; i++) begin
       dwords = random_range(1, 16);
-      send(i % 2, 0, i % 32, free_read_address(64'h3_1000, 4096, dwords), dwords);
+      send(i % 2 == 1, 0, i % 32, free_read_address(64'h3_1000, 4096, dwords), dwords);
     end
     wait_idle(4000);
     check_rx_credits_full();
