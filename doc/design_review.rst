@@ -4,20 +4,29 @@ Design review
 
 The plan was reviewed against the requirements by reading alone. Each finding
 below has a failing case worked through the design, and each serious finding
-names the bench run, model or flow run that covers it. Bench runs are named by
-their plusargs (``+test=NAME``). R1 to R14 were found on the first plan
+names the bench run, Murphi model or flow run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``). R1 to R14 were found on the first plan
 and are fixed there. R15 to R22 were found while writing the specification, and
 R23 to R27 by the ordering models.
 
+The status column is that of commit d5d9c95. All twelve bench runs pass there
+(workload, latency, order with two seeds, pool, starve with two seeds, mixed,
+reset_core, reset_apb, ecc and apb). Both Murphi models, the message model
+``rre_order_msgs`` and the pipeline model ``rre_release_pipe``, pass as
+specified, and each counterexample switch fails as expected. The flow
+items are covered by placement runs r02 and r03, whose records give the
+figures.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 36 32 18
+   :widths: 5 8 33 29 15 10
 
    * - #
      - severity
      - failing case
      - fix, or reason for none
      - covered by
+     - status
    * - R1
      - serious
      - With 16 fixed descriptor rows a source and one rx credit pool, a source
@@ -29,6 +38,7 @@ R23 to R27 by the ordering models.
      - ``+test=pool``: one source's ordered requests stall behind slow write
        acknowledges while 31 others stream, with no flit lost and credits never
        above ``rx_limit``
+     - exists, passes
    * - R2
      - serious
      - With staging banked by sector index, 32-byte line-aligned writes
@@ -36,8 +46,9 @@ R23 to R27 by the ordering models.
        192 slots free.
      - Data flits take the four banks in turn across all writes, and credits
        count four times the fewest free slots of any bank.
-     - ``+test=staging``: aligned 32-byte writes to one sector offset behind a
+     - ``+test=mixed``: aligned 32-byte writes to one sector offset behind a
        stalled release
+     - exists, passes
    * - R3
      - serious
      - With one head register a source, write W, ordered read R, relaxed read
@@ -45,6 +56,7 @@ R23 to R27 by the ordering models.
        "relaxed requests issue at once" and the 9-cycle bound.
      - Each source has an ordered list and a relaxed list, both eligible.
      - ``+test=order``: W, R, X with X's issue latency checked while R waits
+     - exists, passes
    * - R4
      - serious
      - With writes counted at issue, relaxed write W1 and then ordered read O2
@@ -53,8 +65,8 @@ R23 to R27 by the ordering models.
      - Relaxed writes are counted at decode and carry their counter index to
        memory and back. Ordered writes are counted at grant, into the
        counter that becomes "before" for their successors.
-     - ``model/rre_release_pipe.m``; ``+test=order``: W1, O2 with the line
-       slots exhausted
+     - pipeline model; ``+test=order``: W1, O2 with the line slots exhausted
+     - model and run pass
    * - R5
      - serious
      - A registered grant leaves eligibility one cycle stale. A source is then
@@ -63,8 +75,9 @@ R23 to R27 by the ordering models.
      - Arbitration, head advance and counter swap are one flop-to-flop loop,
        registered copies feed later stages, and "split ready" means room for
        one more request.
-     - ``model/rre_release_pipe.m``; ``+test=order`` (back-to-back grants of
-       one source); placement timing report of the grant loop
+     - pipeline model; ``+test=order`` (back-to-back grants of one source);
+       placement run r02/r03 for the placed grant loop
+     - model and run pass; grant loop in placement run r02/r03
    * - R6
      - serious
      - A core reset alone with 40 lines outstanding: ``memN_rsp`` beats taken
@@ -75,6 +88,7 @@ R23 to R27 by the ordering models.
        every memory request drops stale responses.
      - ``+test=reset_core``: reset in mid-traffic with responses held by the
        slices, and an access in the first cycle after the reset
+     - exists, passes
    * - R7
      - serious
      - Partition write beats had nowhere to wait while memory credits are
@@ -83,12 +97,14 @@ R23 to R27 by the ordering models.
      - Row L of every bank belongs to line id L, for write data and read
        data, with four bank clients in a fixed order (revised by R15).
      - ``+test=starve``: write and read traffic with memory credits withheld
+     - exists, passes (two seeds)
    * - R8
      - serious
      - A response write into a bank during a line's readout delays one sector,
        and tx idles inside a packet whose header has gone.
      - Readout takes all four banks in one cycle into a line-wide register.
      - ``+test=workload`` (``read_line_cycles`` with latency 60 to 250)
+     - exists, passes (4.00)
    * - R9
      - serious
      - South band routing: about 880 wires cross over the SRAM row, where only
@@ -100,7 +116,9 @@ R23 to R27 by the ordering models.
        72 um, with a 22.6 um corridor. The partition's shape (114.21 x
        201.42 um at the first synthesis) is chosen so that the die
        (496.84 x 275.42 um) stays at 1.8:1.
-     - top global route with zero overflow; the cut table in the plan
+     - placement run r02/r03 (top global route overflow); the cut table in
+       the plan
+     - placement run r02/r03
    * - R10
      - serious
      - Top utilization: the first plan declared a miss in advance at a figure
@@ -108,11 +126,12 @@ R23 to R27 by the ordering models.
        a full macro.
      - Utilization is a level's own cells and macros over its own placeable
        area. The outline is derived again at the first synthesis and no miss
-       is declared in advance. The plan gives the top's estimate (27.4%, or
-       41% counting the flop arrays) and marks it as one. The partition is
-       sized from its first synthesis at 52.8%.
-     - floorplan check in CI (``make check-floorplan``); placed figures in the
-       README
+       is declared in advance. The plan gives both levels from their first
+       synthesis: 52.4% for the partition with 48 lines and about 50% for the
+       top before the merge cut.
+     - placement run r02/r03 with the floorplan check
+       (``make check-floorplan``)
+     - placement run r02/r03
    * - R11
      - serious
      - Only a 100 ps window was budgeted. rx registers at 400 ps and tx
@@ -121,27 +140,31 @@ R23 to R27 by the ordering models.
      - Port registers within 30 ps of their level's mean at every corner, rx
        and tx balanced as one group in the base.
      - sign-off clocks check of ``rre_top``, ``rre_top_eco`` and
-       ``rre_part``
+       ``rre_part`` after clock tree synthesis
+     - not yet run (no clock tree yet)
    * - R12
      - minor
      - The top's area counted 17,000 cells at 0.15 um2, but its named flop
        arrays alone exceed that.
      - Flops at 0.36 um2 in the estimate, and the first synthesis sets the
        size.
-     - first synthesis cell and area report
+     - run r01 (first synthesis)
+     - done in r01
    * - R13
      - minor
      - A write header held in the bypass register could be granted before its
        data flits arrive.
      - A write is eligible only once all its data is staged.
-     - ``+test=staging``: the link pauses between a header and its data
+     - ``+test=mixed``: the link pauses between a header and its data
+     - exists, passes
    * - R14
      - minor
      - "1,024 cycles of latency" ignores that a line slot is held until
        readout.
-     - A slot is held L + 13 cycles, so full rate holds to L = 1,011 with 64
-       lines and 755 with 48.
-     - ``+test=workload`` at 60 to 250 cycles
+     - A slot is held L + 13 cycles, so full rate holds to L = 755 with 48
+       lines.
+     - ``+test=workload`` at 60 to 250 cycles of latency
+     - exists, passes
    * - R15
      - serious
      - Partition bank schedule with intake writes first and a one-entry
@@ -153,15 +176,17 @@ R23 to R27 by the ordering models.
        intake beats for bank b in t-1 and t+1 (legal under the old bank rule,
        which only forbade consecutive cycles). In t+1 both the held and the new
        write are blocked. Bank b can be asked for a response every cycle and an
-       intake beat every other cycle for as long as 64 lines last, so no order
-       of clients fixes it.
+       intake beat every other cycle for as long as the line ids last, so no
+       order of clients fixes it.
      - Responses come first (held, then new), and readout may push a new
        response into the holding register only when it is empty. Write beats
        wait in a four-beat intake queue, and the top sends a write beat only
        against a beat credit, returned on ``lreq_beat_credit`` when the beat is
        in its bank row. The old bank rule is dropped.
-     - assertion on the holding register in ``rre_part_rsp``;
-       ``+test=staging`` with write beats and read returns grouped by sector
+     - assertions on the holding register and the intake queue (bench built
+       with ``--assert``); ``+test=mixed`` with write beats and read returns
+       grouped by sector
+     - exists, passes
    * - R16
      - serious
      - Memory port budget. A partition closed at the top's 45% leaves the top
@@ -171,8 +196,9 @@ R23 to R27 by the ordering models.
      - The partition's ``mem_*`` ports are constrained at 50% (455 ps) in its
        own configuration. The line buses, ``cfg``, ``stat`` and ``rst_n`` get
        60%, which gives the top its bus register and wire.
-     - the project's flat timing script across the hierarchy; sign-off timing
-       at both levels
+     - placement run r02/r03 (partition at 50%, top at 45%); sign-off timing
+       at both levels after routing
+     - placement run r02/r03; sign-off timing not yet run
    * - R17
      - minor
      - Two core resets in a row: a slice still holding a response from before
@@ -183,6 +209,7 @@ R23 to R27 by the ordering models.
        generation cannot tell more, and the slice knows when it has drained.
      - ``+test=reset_core``: two resets, the second after the bench's
        slices have drained
+     - exists, passes
    * - R18
      - minor
      - ``STATUS[0]`` reads 1 in every completed access, since an access to a
@@ -190,6 +217,7 @@ R23 to R27 by the ordering models.
      - None. The bit confirms that the core is running when software reads
        it, and the wait itself shows the reset.
      - ``+test=apb``: ``STATUS`` read issued during a core reset
+     - exists, passes
    * - R19
      - minor
      - ``apb_presetn`` during a ``CTRL`` write: the held access (write flag,
@@ -201,6 +229,7 @@ R23 to R27 by the ordering models.
        whole or not at all.
      - ``+test=reset_apb``: reset during a ``CTRL`` write, then ``CTRL``
        reads back either value whole
+     - exists, passes
    * - R20
      - minor
      - ``STATUS.idle`` could read 1 while a line packet is between the
@@ -208,20 +237,23 @@ R23 to R27 by the ordering models.
      - Idle is reported only after 16 idle cycles, longer than the 3 cycles
        from readout to the top's input register.
      - ``+test=apb``: ``STATUS`` read right after the last response
+     - exists, passes
    * - R21
      - minor
-     - Size against the estimates. The partition's first synthesis gives
-       34,561 cells and about 5,480 um2 after the scan swap, against 24,000
-       cells and 3,600 um2, which the first floorplan could not hold at 53%.
-       At the top, the merge buffers (4 x 8 x 288 = 9,216 flops), the pool's
-       link table (512 x 10 = 5,120), the staging link table (1,536) and the
-       source contexts (about 2,100) put the top near 9,000 um2 and 41,000 cells,
-       against 3,500 um2 in the estimate.
-     - The partition is resized from its synthesis (R9) and is within the
-       synthesis bar of 1.5 times its ``cells`` setting (72,000). The top's
-       count is within its bar (51,000) at our estimate. If it is short, ``LRSP_CREDITS`` can drop from 8 to 6,
-       which still covers the 5-cycle credit loop and saves 2,304 flops.
-     - first synthesis cell reports of both levels
+     - Size against the estimates. The complete partition gives 39,202 cells
+       with 64 lines and 33,542 with 48, against 24,000, which the first
+       floorplan could not hold at 53%. The top gives 64,828 cells
+       (11,059 um2) at its first pass, against 17,000 cells (3,500 um2), and
+       is above sign-off's size bar of 51,000 cells (1.5 times its ``cells``
+       setting).
+     - ``PART_LINES`` is 48, the end of the accepted range nearest the
+       estimate, and the partition is sized from its synthesis (R9), well
+       within its bar of 72,000. The merge buffers are cut to one packet a
+       partition, 4,608 flops fewer, which the credit loop allows. The rest is
+       function that the plan calls for, so the planned size is corrected to
+       it, and nothing is padded or cut to meet a number.
+     - run r01; the next synthesis of ``rre_top``
+     - partition within its bar; top open until its next synthesis
    * - R22
      - minor
      - The reset-generation bit of a partition has no reset, so that it
@@ -234,6 +266,7 @@ R23 to R27 by the ordering models.
        or 1. The four-state run sets this one register to 0 at time 0 and its
        record says so. Every other register is held to the rule.
      - the four-state reset simulation
+     - not yet run
    * - R23
      - serious
      - The first plan counted an ordered write at decode, into "after". Source A
@@ -245,6 +278,7 @@ R23 to R27 by the ordering models.
        count is in.
      - both models (switch ``COUNT_ORDERED_AT_DECODE``); ``+test=order``
        cases C1 and C2
+     - models fail with the switch, pass without; run passes
    * - R24
      - serious
      - Ordered read R1 of A, relaxed write W to line X decoded in the cycle R1
@@ -253,8 +287,9 @@ R23 to R27 by the ordering models.
        and R2 is granted while W is outstanding (C3).
      - The counter index uses ``after`` and the ordered head bit from the same
        registers, as they stood at the start of the decode cycle.
-     - ``model/rre_release_pipe.m`` (switch ``DECODE_INDEX_AFTER_SWAP``);
+     - pipeline model (switch ``DECODE_INDEX_AFTER_SWAP``);
        ``+test=order`` case C3 with W's acknowledge held
+     - model fails with the switch, passes without; run passes
    * - R25
      - serious
      - Relaxed reads of two sources with empty lists in consecutive cycles. The
@@ -263,8 +298,9 @@ R23 to R27 by the ordering models.
      - A request is loaded into the bypass register only when the register was
        free at the start of the decode cycle. It is freed when its descriptor is
        copied or its request is granted on the SRAM path.
-     - ``model/rre_release_pipe.m`` (switch ``BYPASS_OVERWRITE``);
+     - pipeline model (switch ``BYPASS_OVERWRITE``);
        ``+test=order`` case C4
+     - model fails with the switch, passes without; run passes
    * - R26
      - serious
      - An ordered read granted on the SRAM path, then a relaxed read of the same
@@ -272,8 +308,9 @@ R23 to R27 by the ordering models.
        descriptors reach the descriptor register in the same cycle (C5).
      - A grant uses the bypass register only when the registered grant is empty
        or was a bypass grant. Otherwise it takes the SRAM path, at no stall.
-     - ``model/rre_release_pipe.m`` (switch ``BYPASS_AFTER_SRAM``);
+     - pipeline model (switch ``BYPASS_AFTER_SRAM``);
        ``+test=order`` case C5
+     - model fails with the switch, passes without; run passes
    * - R27
      - serious
      - "Split ready" counted only the registered grant. With the split unit
@@ -282,5 +319,6 @@ R23 to R27 by the ordering models.
        (C6).
      - Room in the split unit counts every granted request not yet in it (up
        to three), kept as four split credits taken at the grant.
-     - ``model/rre_release_pipe.m`` (switch ``SPLIT_READY_GRANT_ONLY``);
+     - pipeline model (switch ``SPLIT_READY_GRANT_ONLY``);
        ``+test=order`` case C6 with ``line_limit`` 1 and responses held
+     - model fails with the switch, passes without; run passes

@@ -7,7 +7,7 @@ the ordering rule per source, splits each request into 128-byte lines spread
 over four memory ports, and returns one line packet per line on a credited
 256-bit transmit link. Everything below can be observed at the ports of
 ``rre_top`` or, for the partition, of ``rre_part``. The reasons behind the rules
-are in ``plan.rst``.
+are in the block plan.
 
 Clocks, resets and modes
 ========================
@@ -91,6 +91,7 @@ port                          dir  width  use
 ``lreq_cmd``                  in   71     line request command
 ``lreq_data``                 in   256    sector data of a write beat
 ``lreq_credit``               out  1      pulse, a line id is free again
+``lreq_beat_credit``          out  1      pulse, a write beat is in its bank row
 ``lrsp_valid``                out  1      a line packet beat is on the bus
 ``lrsp_hdr``                  out  32     line header, beside the first beat
 ``lrsp_data``                 out  256    beat data
@@ -127,9 +128,13 @@ credit.
   after it. While it is 0 the link sends nothing and forgets its credits.
 * The link counts its credits from 0 when ``rx_ready`` rises. ``rx_credit`` is
   never 1 while ``rx_ready`` is 0, and it is 1 in at most one cycle per credit.
-* The block never has more credits outstanding than ``CREDIT.rx_limit`` (0 acts
-  as 1), and grants a credit only when a flit of any kind (header or data) has
-  room waiting for it. A flit sent against a credit is never lost.
+* The block grants a credit only while fewer than ``CREDIT.rx_limit`` credits
+  are outstanding (0 acts as 1), and only when a flit of any kind (header or
+  data) has room waiting for it. A flit sent against a credit is never lost.
+* When ``rx_limit`` is lowered below the credits already outstanding, the link
+  keeps them, and no new credit is granted until the outstanding count is below
+  the new limit. An idle block has exactly ``rx_limit`` credits outstanding
+  only once the link has spent the surplus.
 * When one source fills the descriptor pool or the staging space, credits stop
   for every source until space is freed.
 
@@ -419,10 +424,10 @@ bits        field            meaning
   partition pulses ``lreq_beat_credit`` once for every write beat it has written
   into its bank row. Read beats take no beat credit.
 * The top holds a slot counter per partition, reset to ``PART_LINES``
-  (64). A line takes one slot when its first beat is sent, and the count of
-  lines outstanding never exceeds ``CREDIT.line_limit`` (0 acts as 1, above 64
-  as 64). The partition pulses ``lreq_credit`` when it frees a line id, at the
-  line's readout, which returns the slot.
+  (48). A line takes one slot when its first beat is sent, and the count of
+  lines outstanding never exceeds ``CREDIT.line_limit``. The partition pulses
+  ``lreq_credit`` when it frees a line id, at the line's readout, which returns
+  the slot.
 * The partition accepts every beat that the credits allow.
 
 Line packet bus (partition to top)
@@ -431,9 +436,12 @@ Line packet bus (partition to top)
 ``lrsp_valid``, ``lrsp_hdr`` and ``lrsp_data`` carry line packets exactly as on
 tx: a read line is four beats (sectors 0 to 3), a write line one beat, the
 header on the first beat only (``lrsp_hdr`` is 0 on the others) and the beats
-of a packet in consecutive cycles. The partition holds 8 beat credits after
-reset and starts a packet only when it holds credits for all its beats. The top
-pulses ``lrsp_credit`` once for every beat it drains from its input buffer.
+of a packet in consecutive cycles. The partition holds ``LRSP_CREDITS`` (4)
+beat credits after reset, one read packet, and starts a packet only when it
+holds credits for all its beats. The top pulses ``lrsp_credit`` once for every
+beat it drains from its input buffer. A partition therefore waits for a read
+packet's credits to return before it starts the next, and lines that the hash
+sends to one partition alone leave tx at less than one flit a cycle.
 
 Resets
 ======
@@ -496,7 +504,7 @@ address  name            access       reset          fields
 0x004    ``CTRL``        RW           0x0000_0040    [1:0] hash_mode, [3:2]
                                                      order_mode, [5:4] fixed_part,
                                                      [6] ecc_enable
-0x008    ``CREDIT``      RW           0x0000_4040    [7:0] rx_limit, [14:8]
+0x008    ``CREDIT``      RW           0x0000_3040    [7:0] rx_limit, [14:8]
                                                      line_limit
 0x00C    ``STATUS``      RO           0x0000_0001,   [0] core out of reset, [1]
                                       0x3 when idle  idle
@@ -523,9 +531,10 @@ Writes to ``ID`` and ``STATUS`` are ignored without error. Unlisted bits read as
   mode 2 to ``fixed_part``.
 * ``order_mode``: 0 header bit, 1 all ordered, 2 all relaxed, 3 as 0.
 * ``ecc_enable`` drives ``cfg_ecc_enable`` of every partition.
-* ``rx_limit``: most rx credits outstanding, 0 acts as 1. Reset 64.
-* ``line_limit``: most lines outstanding per partition, 0 acts as 1, above 64
-  as 64. Reset 64.
+* ``rx_limit``: most rx credits outstanding, 0 acts as 1 (see Receive link for
+  a lowered limit). Reset 64.
+* ``line_limit``: most lines outstanding per partition, 0 acts as 1, above 48
+  as 48. Reset 48.
 * Fields read back as written, also where a value acts as another.
 * ``CTRL`` and ``CREDIT`` may be written only while ``STATUS.idle`` is 1. A
   change while requests are in flight has no defined outcome.
@@ -557,16 +566,22 @@ figure                     bound  definition
                                   mode 0, with memory latencies of 60 to 250
                                   cycles and tx credits that cover the link's own
                                   credit loop.
-``read_issue_cycles``      9      The largest c2 - c1 in the latency run, where
-                                  c1 is the cycle a relaxed read header is on rx
-                                  and c2 the cycle its first sector request is on
-                                  ``memN_req``. Queues are empty and credits in
+``read_issue_cycles``      9      The largest e2 - e1 in the latency run, where
+                                  e1 is the edge at which the rx input register
+                                  samples a relaxed read header and e2 the edge
+                                  at which the ``memN_req`` output register
+                                  loads its first sector request. Queues are
+                                  empty and credits in hand.
+``line_return_cycles``     11     The largest e2 - e1 in the latency run, where
+                                  e1 is the edge at which the ``memN_rsp`` input
+                                  register samples the last sector response of
+                                  a read line and e2 the edge at which the tx
+                                  output register loads its first flit. No
+                                  other line is in flight and tx credits are in
                                   hand.
-``line_return_cycles``     11     The largest c2 - c1 in the latency run, where
-                                  c1 is the cycle the last sector response of a
-                                  read line is on ``memN_rsp`` and c2 the cycle
-                                  its first flit is on tx. No other line is in
-                                  flight and tx credits are in hand.
 =========================  =====  ===============================================
 
-The design gives 4.0, 8 and 9. Only the runs named above print the figures.
+Edges are ``clk`` edges, counted as in the block plan's latency tables. Note
+that an output register loaded at edge e2 is sampled by the receiver at e2 + 1,
+so the same paths counted from cycle to cycle on the ports read one higher. The
+design gives 4.0, 8 and 9. Only the runs named above print the figures.

@@ -23,9 +23,9 @@ partition         ``rre_part``    ``u_part0`` to ``u_part3``,   ``rre_part``
 ECO revision      ``rre_top``     1                             ``rre_top_eco``
 ================  ==============  ============================  ===============
 
-The ports, formats and registers as seen from outside are given in
-``interface.rst``, which is the document to verify from. This plan gives the
-reasons, the internal structure and the physical design.
+The ports, formats and registers as seen from outside are given in the
+interface specification, which is the document to verify from. This plan gives
+the reasons, the internal structure and the physical design.
 
 Clocks and modes
 ================
@@ -62,9 +62,10 @@ unit                   job
 ``rre_line_split``     split into lines, partition hash, line commands and write
                        beats on one broadcast bus, line-slot and write-beat
                        credits per partition
-``rre_rsp_merge``      four line packet inputs with 8-beat buffers, packet
-                       arbitration, tx header and credits, write acknowledges
-``rre_apb_regs``       APB slave, registers in the ``clk`` domain, toggle
+``rre_rsp_merge``      four line packet inputs with one-packet (4-beat)
+                       buffers, packet arbitration, tx header and credits,
+                       write acknowledges
+``rre_apb_regs``       APB slave, registers in the ``clk`` domain, level
                        handshake, event counters
 =====================  ==========================================================
 
@@ -96,7 +97,7 @@ Formats
 
 The bit layouts of the request header flit, write data flits, line header, line
 request command and the memory beats are fixed in ``rre_pkg`` and tabulated in
-``interface.rst``. The choices behind them:
+the interface specification. The choices behind them:
 
 * The request header uses bits [60:0] of a flit. The rest is reserved and
   ignored, and every header is legal, so there is no error path on rx.
@@ -235,14 +236,14 @@ collide: two sources and four requests in all, in any mix of read and write,
 ordered and relaxed, with writes of one or two lines. Memory answers lines in any
 order and with any delay.
 
-* ``model/rre_order_msgs.m`` has sources, scoreboard and memory as processes,
-  with one channel slot per message that can be in flight. A message that the
-  receiver does not expect is an error. It checks that an ordered request is
+* The message model, ``rre_order_msgs``, has sources, scoreboard and memory as
+  processes, with one channel slot per message that can be in flight. A message
+  that the receiver does not expect is an error. It checks that an ordered request is
   released, and reaches memory, only after every earlier write of its source,
   that ordered requests are released in arrival order, that no state is stuck,
   and that every request can still complete from every state.
-* ``model/rre_release_pipe.m`` runs cycle by cycle, with one rx flit, a split
-  stall and one memory answer as the inputs of a cycle. It holds both lists per
+* The pipeline model, ``rre_release_pipe``, runs cycle by cycle, with one rx
+  flit, a split stall and one memory answer as the inputs of a cycle. It holds both lists per
   source, the counters, ``after``, ``count_pending``, the bypass register, the
   registered grant, the SRAM read stage, the descriptor register and a split unit
   of two requests. The arbiter may pick any eligible head, so the result holds
@@ -320,29 +321,37 @@ lreq lines (top to  top, per        ``PART_LINES``   the partition reads the    
 partition)          partition                        line out
 lreq write beats    top, per        4                the beat is in its bank     5 cycles
                     partition                        row
-lrsp (partition     partition       8 beats          the merge drains a beat     5 cycles
-to top)                                              from its input buffer
+lrsp (partition     partition       4 beats (one     the merge drains a beat     11 cycles a
+to top)                             read packet)     from its input buffer       read packet
 memory request      partition       0, then the      the slice frees a request   set by the
                                     slice's pulses                               slice
 ==================  ==============  ===============  ==========================  ===========
 
 * rx credits are granted only against space that any flit can use. The
   outstanding credits never exceed the smaller of the free descriptor rows and
-  four times the fewest free slots of any staging bank, and never exceed
-  ``CREDIT.rx_limit``. The staging bank pointer advances by one bank per staged
-  flit across writes, so any four consecutive flits take one slot in each bank,
-  and ``4 x min`` free slots hold any sequence of that many flits. When one
-  source fills the pool, the link is held back for every source.
+  four times the fewest free slots of any staging bank, and a credit is
+  granted only while fewer than ``CREDIT.rx_limit`` are outstanding. The
+  staging bank pointer advances by one bank per staged flit across writes, so
+  any four consecutive flits take one slot in each bank, and ``4 x min`` free
+  slots hold any sequence of that many flits. When one source fills the pool,
+  the link is held back for every source.
 * The merge starts a read packet only when it holds four tx credits and a write
   packet with one, and reserves them at the start, so a packet never stalls
   inside.
 * The lreq slot counter of a partition is capped by ``CREDIT.line_limit``.
-* The partition starts a line packet only when it holds credits for all its
-  beats. The lrsp loop is 5 cycles (beat in the partition's lrsp register at
-  n, top input register n+1, drained into the merge register n+2 with the
-  credit register set, partition credit input register n+3, counter updated
-  n+4, next beat out n+5), so 8 credits let one partition send a beat every
-  cycle with 3 to spare.
+* The partition picks a line only when it holds credits for all its beats.
+  With the last beat of a read packet in the lrsp register at n, the top's
+  input register loads it at n+1 and the merge register at n+2, with
+  ``lrsp_credit`` set. The partition's credit register follows at n+3, its
+  counter at n+4, the next pick at n+5 and that packet's first beat at n+8.
+  One partition alone therefore sends a read packet at most every 11 cycles,
+  and two partitions together send two in 11.
+* Four credits are enough for the full rate because the merge serves the
+  partitions in turn. With three or four partitions backlogged, a partition's
+  turn comes every 12 or 16 cycles, longer than its loop. We cut the merge
+  buffers from eight beats to one packet for this reason after the first
+  synthesis of the top, which removed 4,608 flops. A stream that the hash
+  sends to one or two partitions runs below the tx rate.
 * Memory responses need no credit, because a line owns its bank rows from
   intake to readout.
 
@@ -370,20 +379,38 @@ but it takes effect whole or not at all, because the held access (write flag,
 index and data) is loaded only when an access is sampled and is not cleared by
 the reset.
 
-The handshake flops that cross between the domains (request and served
-toggles and their synchronizers) are not cleared by a reset of one domain
-alone. The served toggle is cleared only when both domains are in reset. This
-way a core reset can neither repeat an access that already completed nor lose
-one that is pending.
+The APB side reaches a ``clk``-domain register through a four-phase handshake
+of two levels, ``request`` in the APB domain and ``acknowledge`` in the ``clk``
+domain, each seen by the other side through ``rre_sync``.
+
+* An access is launched only while both levels are low. The APB side then
+  loads the held access (index, write flag, data) and raises ``request``.
+* The core serves the access in the cycle it sees ``request`` high with
+  ``acknowledge`` low, and raises ``acknowledge``.
+* When the APB side sees ``acknowledge`` it completes the access and drops
+  ``request``, and the core then drops ``acknowledge``.
+
+The reset cases follow from the two levels:
+
+* In a core reset ``acknowledge`` may fall but never rise, and nothing is
+  served. An access served before the reset keeps ``acknowledge`` high and is
+  not served again. A pending access is served after the reset.
+* ``apb_presetn`` clears ``request``, so no access is ever invented, and leaves
+  the held access as it was loaded at launch.
+* Neither synchronizer of the handshake is reset, so each side sees the
+  other's true level after a reset of its own domain.
+
+Accesses back to back took at most 4 wait states in simulation, against the 6
+that the interface allows.
 
 Registers
 =========
 
 The APB port has a 12-bit address and 32-bit data. ``ID`` lives in the APB
-domain, all other registers in the ``clk`` domain, reached through the toggle
-handshake. Addresses that are not listed complete at once with
+domain, all other registers in the ``clk`` domain, reached through the
+handshake above. Addresses that are not listed complete at once with
 ``apb_pslverr`` set and read as zero. The full table with fields, reset values
-and access is in ``interface.rst``.
+and access is in the interface specification.
 
 =======  ==============  ==================================================
 address  register        use
@@ -544,9 +571,9 @@ slot used by the next split decision             17 + L
 
 A slot is therefore held for L + 13 cycles. At full rate a line leaves every
 four cycles and, with an even hash, each partition receives one every 16. One
-partition then needs (L + 13) / 16 slots. With ``PART_LINES`` = 64 the full rate
-holds up to L = 64 x 16 - 13 = 1,011 cycles of memory latency, and with 48 up to
-755. An uneven hash lowers both in proportion to the share of the busiest
+partition then needs (L + 13) / 16 slots. With ``PART_LINES`` = 48 the full rate
+holds up to L = 48 x 16 - 13 = 755 cycles of memory latency, about 750. An
+uneven hash lowers this in proportion to the share of the busiest
 partition. The workload run uses latencies of 60 to 250 cycles, well inside
 this.
 
@@ -562,8 +589,9 @@ Nothing before it is narrower:
   beat a cycle.
 * A partition can issue a sector request every cycle, so a read line takes
   four of its cycles and the even hash gives it sixteen.
-* The lrsp credits cover their 5-cycle loop, and the merge starts a packet in
-  the cycle after the previous one ends, so packets follow without a bubble.
+* The merge starts a packet in the cycle after the previous one ends. Each
+  partition's lrsp credits return within its turn (see Credits), so packets
+  follow without a bubble while three or four partitions have lines ready.
 
 Floorplan
 =========
@@ -572,8 +600,10 @@ Sizes
 -----
 
 We sized the first cut from the estimates (24,000 cells a partition, 17,000 at
-the top) and resize from the first synthesis. A scan flop is 0.36 um2 and other
-cells average about 0.1 um2. Utilization is a level's own standard cells and
+the top), then synthesized both levels with the flow's own script as soon as
+the RTL was complete (run r01). Both came in above the estimates. The planned
+size is corrected to what the function needs, and the logic is neither padded
+nor cut to meet a number. Utilization is a level's own standard cells and
 macros over its own placeable area. For the top that is the core less the
 partition footprints and their halos. The sign-off figure, which counts a
 partition as a full macro, is not the one we judge by.
@@ -581,27 +611,46 @@ partition as a full macro, is not the one we judge by.
 =====================  ===========  ======================================
 item                   estimate     first synthesis
 =====================  ===========  ======================================
-partition cells        24,000       34,561 (8,534 flops, 69 ICGs, about
-                                    2,460 buffers that placement removes)
-partition cell area    3,600 um2    4,855 um2, about 5,480 um2 after the
+partition cells        24,000       39,202 with 64 lines, 33,542 with 48
+                                    (8,576 flops, 57 ICGs)
+partition cell area    3,600 um2    5,438 um2 with 64 lines, 4,763 um2
+                                    with 48, about 5,390 um2 after the
                                     scan swap
 partition SRAM area    6,312 um2    6,312 um2
-top cells              17,000       (first synthesis of ``rre_top``)
-top cell area          3,500 um2    (first synthesis of ``rre_top``)
+top cells              17,000       64,828 (22,514 flops, 1,034 ICGs)
+top cell area          3,500 um2    11,059 um2, about 12,700 um2 after
+                                    the scan swap
 top SRAM area          7,629 um2    7,629 um2
 =====================  ===========  ======================================
 
-The partition figures come from the first synthesis at the SS corner, before any
-repair buffers, and the scan swap adds about 620 um2 (``SDFHx1`` at 0.365 um2 in
-place of ``DFFHQNx1`` at 0.292 um2). The top's figures are still the estimate
-and are replaced when the top is first synthesized. The SRAM areas are exact: a
+Cell counts are taken after mapping at the SS corner, with the mapper's buffers
+and before any repair. The scan swap adds 0.073 um2 a flop (``SDFHx1`` at
+0.365 um2 in place of ``DFFHQNx1`` at 0.292 um2). The SRAM areas are exact: a
 partition has four 64x256 macros (33.25 x 46.8 um) and one 64x28 (14.63 x
 6.0 um), the top four 64x256 and two 256x64 (16.72 x 42.0 um).
+
+Most of the partition's excess is the issue unit's queue of waiting lines and
+the per-line state, which scale with the line count. We set ``PART_LINES`` to
+48, the end of the accepted range (48 to 64) nearest the estimate. These follow
+from it:
+
+* The line id free list, the issue unit's line queue and the ready queue hold
+  48 entries, and rows 48 to 63 of the banks and the header SRAM are unused.
+* The top's slot counter per partition resets to 48. ``CREDIT.line_limit``
+  resets to 48 and acts as 48 above it, so ``CREDIT`` resets to 0x0000_3040.
+* The full read rate holds up to about 750 cycles of memory latency (see Line
+  slot holding time).
+
+At the top, 22,514 of the cells are flops: the pool's link table (512 x 10),
+the staging link table (256 x 6), the source contexts and the merge's input
+buffers (4 x 8 x 288 at the first pass). The merge buffers have since been cut
+to one packet a partition (see Credits), which removes 4,608 flops. The rest is
+function that the plan calls for.
 
 Partition
 ---------
 
-The partition needs (5,480 + 6,312) / 0.53 = 22,250 um2 of core. The four banks
+The partition needs (5,390 + 6,312) / 0.53 = 22,080 um2 of core. The four banks
 form a 2 x 2 block, since a column of four (187.2 um) does not fit with halos.
 The west pair is MY and the east pair R0, so all pins face a central channel of
 25 um. With 2 um halos the block is 2 x 33.25 + 25 + 4 = 95.5 um wide and
@@ -612,10 +661,13 @@ that the area exceeds anyway, so the shape is chosen for the die's aspect ratio
 (below).
 
 We take a core of 112.05 x 199.26 um (2,075 sites by 738 rows, 22,327 um2) and a
-1.08 um core margin, so the partition is 114.21 x 201.42 um. That is 52.8% at
-the first synthesis. The bank block sits in the middle of the height. The
-memory-port logic (input and output registers, SEC-DED) fills the north band of
-about 50 um, and line intake, line table and line output fill the south band.
+1.08 um core margin, so the partition is 114.21 x 201.42 um. That is 52.4% with
+48 lines. We derived this outline from an earlier, partial synthesis (about
+5,480 um2 after the scan swap), and the complete RTL differs from it by under
+2% of cell area, so the outline stands. The bank block sits in the middle of
+the height. The memory-port logic (input and output registers, SEC-DED) fills
+the north band of about 50 um, and line intake, line table and line output fill
+the south band.
 The header SRAM sits in the south band next to the line output.
 
 Partition pins, relative to the partition's lower-left corner, all on M5 at
@@ -650,20 +702,13 @@ Partition origins are (5, 72), (129.21, 72), (253.42, 72) and (377.63, 72). A
 partition has a 1 um halo, so top cells sit in the band up to y = 71, in the
 channels and in the side margins.
 
-Top utilization at the estimate: the core (1.08 um margin) is
-494.68 x 273.26 = 135,180 um2, the partitions with halos take
-4 x 116.21 x 203.42 = 94,560 um2, which leaves 40,620 um2 placeable. The top's
-own cells and SRAMs at the estimate are 3,500 + 7,629 = 11,129 um2, or 27.4%.
-
-This estimate is low for two reasons. The band's height is set by its SRAM row
-and its routing corridor, not by its logic. And the top's flop arrays are larger
-than the 3,500 um2 allow: the merge buffers hold 4 x 8 x 288 = 9,216 flops, the
-link table of the descriptor pool 512 x 10 = 5,120 (successor row and whether it
-is a write), the staging link table 256 x 6 = 1,536 and the source contexts
-about 2,100. Counting these, the top's
-logic is nearer 9,000 um2 and the top near 41%. The first synthesis of the top
-gives the real figure. We neither pad the top nor shrink the band below what its
-SRAMs and buses need, and the placed figure is reported against the 53% target.
+Top utilization: the core (1.08 um margin) is 494.68 x 273.26 = 135,180 um2,
+and the partitions with halos take 4 x 116.21 x 203.42 = 94,560 um2, which
+leaves 40,620 um2 placeable. The top's own cells after the scan swap and its
+SRAMs come to 12,700 + 7,629 = 20,330 um2, or 50% at the first pass, before the
+merge cut. The estimate gave 27.4%. The band's height is set by its SRAM row and
+its routing corridor, not by its logic, so the larger top fits the outline as
+derived, and the placed figure is reported against the 53% target.
 
 South band
 ----------
@@ -953,8 +998,8 @@ stitches the chains. A synchronizer's first stage sits on the chain of its
 destination clock and is never the last flop of a chain, so a chain never
 shifts out a value that could have been captured metastable. The two reset
 synchronizers are not scan flops and stay off the chains. The top's ``clk``
-chains are longer than the partitions' (about 7,000 flops against about 2,000 at
-the estimate), which lengthens the shift but needs no more pins.
+chains are longer than the partitions' (about 6,000 flops against about 2,100),
+which lengthens the shift but needs no more pins.
 
 ECO revision
 ============
