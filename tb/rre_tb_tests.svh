@@ -26,6 +26,12 @@
     return u_sb.issue_latency_of[tag_key(source, tag)];
   endfunction
 
+  function automatic int issue_cycle_of_tag(int source, int tag);
+    if (!u_sb.issue_cycle_of.exists(tag_key(source, tag)))
+      return -1;
+    return u_sb.issue_cycle_of[tag_key(source, tag)];
+  endfunction
+
   function automatic bit issued(int source, int tag);
     return u_sb.issue_cycle_of.exists(tag_key(source, tag));
   endfunction
@@ -228,6 +234,16 @@
     send(0, 1, 7, address, 64);
     wait_idle(2000);
 
+    // both write counters of every source
+    for (int round = 0; round < 2; round++) begin
+      for (int source = 0; source < 32; source++) begin
+        address = fold_line(64'h4800, 2 * source, source % 4);
+        send(1, 0, source, address, 64);
+        send(0, 1, source, address, 64);
+      end
+      wait_idle(4000);
+    end
+
     // cases found by the release pipeline models
     order_model_cases();
 
@@ -239,11 +255,92 @@
     check_counters(0);
   endtask
 
+  // ROUND ROBIN
+  // All reads go to partition 0 under a line limit of 1, so they back up in the source
+  // lists and the release arbiter keeps several heads to choose from. Between two issues
+  // of one source, each other source that still has reads must issue once.
+  task automatic round_robin_round(int sources[4], int count);
+    int issue_order[int];
+    int tags[4][$];
+    int left[4];
+    int last_turn[4];
+    int turn;
+    int line;
+
+    line = 0;
+    for (int i = 0; i < count; i++) begin
+      foreach (sources[k]) begin
+        send(0, 0, sources[k], fold_line(64'h6800, line, 0), 32);
+        tags[k].push_back(last_tag);
+        line++;
+      end
+    end
+    wait_idle(6000);
+
+    foreach (sources[k]) begin
+      left[k] = count;
+      last_turn[k] = -1;
+      foreach (tags[k][i])
+        issue_order[issue_cycle_of_tag(sources[k], tags[k][i])] = k;
+    end
+    if (issue_order.size() != 4 * count) begin
+      fail("round robin reads issued in the same cycle or not at all");
+      return;
+    end
+
+    turn = 0;
+    foreach (issue_order[cycle_key]) begin
+      int k;
+      k = issue_order[cycle_key];
+      if (last_turn[k] >= 0)
+        foreach (sources[other])
+          if (other != k && left[other] > 0 && last_turn[other] < last_turn[k])
+            fail($sformatf("source %0d issued twice while source %0d still waited", sources[k],
+                           sources[other]));
+      last_turn[k] = turn;
+      left[k]--;
+      turn++;
+    end
+  endtask
+
+  // The ordered head of a source must not starve behind the relaxed reads of its own
+  // source, even though each of them may pass it.
+  task automatic ordered_head_progress(int source);
+    int relaxed_tags[$];
+    int ordered_tag;
+    int ordered_issue;
+    int relaxed_done;
+
+    for (int i = 0; i < 12; i++) begin
+      send(0, 0, source, fold_line(64'h6800, i, 0), 32);
+      relaxed_tags.push_back(last_tag);
+    end
+    send(0, 1, source, fold_line(64'h6800, 12, 0), 32);
+    ordered_tag = last_tag;
+    wait_idle(6000);
+
+    relaxed_done = -1;
+    foreach (relaxed_tags[i])
+      if (issue_cycle_of_tag(source, relaxed_tags[i]) > relaxed_done)
+        relaxed_done = issue_cycle_of_tag(source, relaxed_tags[i]);
+    ordered_issue = issue_cycle_of_tag(source, ordered_tag);
+    if (ordered_issue < 0 || ordered_issue > relaxed_done)
+      fail($sformatf("ordered read of source %0d issued only after all its relaxed reads", source));
+  endtask
+
   // POOL AND STAGING
   task automatic test_pool();
     longint unsigned held;
     int              done_before;
     int              dwords;
+
+    // arbitration fairness
+    set_credit(64, 1);
+    u_mem.set_latency(5, 10);
+    round_robin_round('{5, 16, 20, 28}, 12);
+    round_robin_round('{2, 9, 21, 31}, 12);
+    ordered_head_progress(11);
+    set_credit(64, 64);
 
     // R1: one source's ordered requests wait while others stream
     u_mem.set_latency(20, 60);
@@ -487,6 +584,18 @@
   endtask
 
   // ECC
+  // One partition at a time, so the shared flip list serves only its sectors. Four
+  // sectors a line take the 266 flips, and the two left over read clean.
+  task automatic ecc_sweep(int part);
+    for (int k = 0; k < 266; k++)
+      u_mem.forced_flips.push_back(k);
+    for (int line = 0; line < 67; line++)
+      send(0, 0, line % 8, fold_line(64'hc800 + longint'(part) * 64'h200, line, part), 32);
+    wait_idle(3000);
+    if (u_mem.forced_flips.size() != 0)
+      fail($sformatf("partition %0d left %0d forced flips unused", part, u_mem.forced_flips.size()));
+  endtask
+
   task automatic test_ecc();
     u_mem.set_latency(5, 60);
 
@@ -503,23 +612,16 @@
       fail("error injection left a kind of error untried");
     check_counters(1);
 
-    // every check bit and a spread of data bits, one sector at a time
+    // every codeword bit in every partition
     u_mem.single_percent = 0;
     u_mem.double_percent = 0;
     u_mem.wide_percent = 0;
     u_mem.slice_percent = 0;
     u_mem.ack_slice_percent = 0;
-    for (int k = 0; k < 10; k++)
-      u_mem.forced_flips.push_back(256 + k);
-    for (int k = 0; k < 256; k += 17)
-      u_mem.forced_flips.push_back(k);
-    u_mem.forced_flips.push_back(255);
-    for (int k = 0; k < 27; k++) begin
-      send(0, 0, k % 4, fold_line(64'hc800, k, k % 4) + longint'(32 * (k % 4)), 8);
-      wait_idle(500);
-    end
-    if (u_sb.corrected != 27)
-      fail($sformatf("%0d of 27 forced single-bit errors corrected", u_sb.corrected));
+    for (int part = 0; part < 4; part++)
+      ecc_sweep(part);
+    if (u_sb.corrected != 4 * 266)
+      fail($sformatf("%0d of %0d forced single-bit errors corrected", u_sb.corrected, 4 * 266));
     check_counters(1);
 
     // correction off passes data through as stored
