@@ -29,12 +29,6 @@ foreach inst $partitions {
   set x [expr {$x + $partition_width + $partition_channel}]
 }
 
-# The side margins beside the partitions are too narrow for logic to legalize in, so they stay empty.
-set margin_top [expr {$die_height - $core_margin}]
-create_blockage -region [list $core_margin [expr {$partition_y - $macro_halo}] $partition_side_margin $margin_top]
-create_blockage -region [list [expr {$x - $partition_channel}] [expr {$partition_y - $macro_halo}] \
-  [expr {$die_width - $core_margin}] $margin_top]
-
 # SRAM ROW
 # Along the south edge under partitions 0 and 1 in mirrored pairs, each pair facing a shared logic
 # channel: staging banks 0 and 1, staging banks 2 and 3, then the two descriptor SRAMs.

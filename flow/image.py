@@ -9,13 +9,16 @@ lefs += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"
 lefs += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64")]
 lefs += [name for name in extra_lefs.split() if name]
 
-# LEF geometry for every cell, since no GDS is read here
+# LEF geometry for every cell, since no GDS is read here. The supply grid is left out, so that the
+# placement shows.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
+config.cell_outline_layer = "CELLS"
+config.produce_special_routing = False
 options.lefdef_config = config
 
 view = pya.LayoutView()
@@ -26,18 +29,17 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # LAYER STYLES
-colours = {"OUTLINE": 0x808080, "M1": 0x4060c0, "M2": 0x40a040, "M3": 0xc08040, "M4": 0xc04040,
-           "M5": 0x8040c0, "M6": 0x40a0a0, "M7": 0xa0a040, "M8": 0x606060, "M9": 0x303030}
+# Cells are grey boxes, macro pins red, the block's own pins blue and the partitions' supply pins teal.
+styles = {"CELLS": (0x9098a8, 0x606878, 5), "OUTLINE": (0x000000, 0x000000, 1), "M4.PIN": (0xc04040, 0xc04040, 5),
+          "M5.PIN": (0x2040c0, 0x2040c0, 0), "M6.PIN": (0x40a0a0, 0x40a0a0, 5)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
     name = node.source_name if node.source_name else node.name
-    base = name.split(".")[0]
-    colour = colours.get(base, 0x000000)
-    node.frame_color = colour
-    node.fill_color = colour
-    node.dither_pattern = 1 if base == "OUTLINE" else 5
-    node.visible = not name.endswith("LABEL") and not name.endswith("OBS")
+    style = styles.get(name.split(" ")[0])
+    node.visible = style is not None
+    if style:
+        node.fill_color, node.frame_color, node.dither_pattern = style
     view.set_layer_properties(layer, node)
     layer.next()
 

@@ -22,13 +22,16 @@ report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registe
 # FAILING ENDPOINTS BY UNIT
 set by_unit {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0] {
-  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set pin [get_property $path_end endpoint]
+  set endpoint [get_full_name $pin]
   if {[string first / $endpoint] < 0} {
     set unit "(ports)"
   } else {
     set instance [lindex [split $endpoint /] 0]
     set unit [lindex [split $instance .] 0]
-    if {$unit eq $instance && [string match *_reg* $instance]} {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set unit "(clock gates)"
+    } elseif {$unit eq $instance && [string match *_reg* $instance]} {
       set unit "(own registers)"
     }
   }

@@ -29,9 +29,7 @@ step() {
 step model_tests python3 -m pytest -q tests
 step top_function signoff run signoff/rre_top.toml --only lock,design,bench --out build/signoff/ci_top_function
 step part_function signoff run signoff/rre_part.toml --only lock,design,bench --out build/signoff/ci_part_function
-if [ -n "${WITH_MUTANTS:-}" ]; then
-  step mutants signoff run signoff/rre_top.toml --only mutants --out build/signoff/ci_mutants
-fi
+step mutants signoff run signoff/rre_top.toml --only mutants -j 12 --out build/signoff/ci_mutants
 
 # FLOW
 step place make ci-place

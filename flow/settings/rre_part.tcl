@@ -8,6 +8,7 @@ set clock_gate_min_flops 4
 set die_width 114.21
 set die_height 201.42
 set core_margin 1.08
+set min_row_width 5.0
 set macro_halo 2.0
 set bank_channel 25.0
 set bank_row_gap 4.0

@@ -8,6 +8,7 @@ set clock_gate_min_flops 4
 set die_width 496.84
 set die_height 275.42
 set core_margin 1.08
+set min_row_width 5.0
 set macro_halo 1.0
 set partition_master rre_part
 set partition_side_margin 5.0
