@@ -69,7 +69,10 @@ The test command, which CI runs:
 It runs the Python model tests, `signoff run --only lock,design,bench` on both
 levels, the mutant check, the partition's flow through global placement with
 its own checks (and their failing cases), the floorplan check, and
-`signoff run --early` on both levels. Other targets:
+`signoff run --early` on both levels. CI places the partition only through
+global placement and writes no partition views, so the top's early run there
+judges no path through a partition. A whole `make check` took about 30 minutes
+on this machine. Other targets:
 
 | target | does |
 |---|---|
