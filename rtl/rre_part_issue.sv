@@ -319,8 +319,15 @@ module rre_part_issue
     mem_req_data <= beat;
   end
 
+  // Checks wait for the first reset, since a gate-level run starts from random states.
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(read_valid && write_valid_3));
       assert (!(start && !credit_ok));
     end

@@ -229,8 +229,15 @@ module rre_part_lout
       lrsp_data <= '0;
   end
 
+  // Checks wait for the first reset, since a gate-level run starts from random states.
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!(access_valid && send_valid && !send_last));
   end
 

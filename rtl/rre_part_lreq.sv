@@ -226,8 +226,15 @@ module rre_part_lreq
       line_open <= ~cmd.last;
   end
 
+  // Checks wait for the first reset, since a gate-level run starts from random states.
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(allocate && !next_valid));
       assert (!(beat_valid && !cmd.first && !line_open));
       assert (!(beat_valid && cmd.first && line_open));

@@ -179,8 +179,15 @@ module rre_part_rsp
   end
 
   // A loaded holding register that cannot drain would lose this response.
+  // Checks wait for the first reset, since a gate-level run starts from random states.
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!(hold_load && hold_valid && !hold_grant));
   end
 

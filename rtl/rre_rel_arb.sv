@@ -112,8 +112,15 @@ module rre_rel_arb
     end
   end
 
+  // Checks wait for the first reset, since a gate-level run starts from random states.
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (bypass_open == !read_pending);
   end
 
