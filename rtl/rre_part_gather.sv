@@ -77,9 +77,16 @@ module rre_part_gather
   logic       done_0;
   logic       done_1;
 
+  // Line ids from PART_LINES up read as nothing pending and status OK.
+  logic [2**LINE_ID_W-1:0][3:0] pending_rows;
+  logic [2**LINE_ID_W-1:0][1:0] status_rows;
+
+  assign pending_rows = (2**LINE_ID_W * 4)'(pending);
+  assign status_rows  = (2**LINE_ID_W * 2)'(status);
+
   assign same_line   = clear_valid[0] & clear_valid[1] & (clear_line[0] == clear_line[1]);
-  assign left_0      = pending[clear_line[0]] & ~clear_bit_0 & ~(same_line ? clear_bit_1 : 4'd0);
-  assign left_1      = pending[clear_line[1]] & ~clear_bit_1;
+  assign left_0      = pending_rows[clear_line[0]] & ~clear_bit_0 & ~(same_line ? clear_bit_1 : 4'd0);
+  assign left_1      = pending_rows[clear_line[1]] & ~clear_bit_1;
   assign done_0      = clear_valid[0] & (left_0 == 4'd0);
   assign done_1      = clear_valid[1] & (left_1 == 4'd0);
 
@@ -180,6 +187,6 @@ module rre_part_gather
 
   assign head_line   = head.line;
   assign head_write  = head.write;
-  assign head_status = status[head.line];
+  assign head_status = status_rows[head.line];
 
 endmodule
