@@ -230,7 +230,7 @@ module rre_part_lout
   end
 
   // Checks wait for the first reset, since a gate-level run starts from random states.
-  logic reset_seen;
+  bit reset_seen = 1'b0;
 
   always_ff @(posedge clk)
     if (rst)

@@ -180,7 +180,7 @@ module rre_part_rsp
 
   // A loaded holding register that cannot drain would lose this response.
   // Checks wait for the first reset, since a gate-level run starts from random states.
-  logic reset_seen;
+  bit reset_seen = 1'b0;
 
   always_ff @(posedge clk)
     if (rst)

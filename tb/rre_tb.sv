@@ -137,25 +137,27 @@ module rre_tb;
   logic [6:0] cfg_line_limit = 7'(rre_pkg::PART_LINES);
 
   rre_tb_link u_link (
-    .clk       (clk),
-    .cycle     (cycle),
-    .rx_valid  (rx_valid),
-    .rx_flit   (rx_flit),
-    .rx_credit (rx_credit),
-    .rx_ready  (rx_ready),
-    .tx_valid  (tx_valid),
-    .tx_credit (tx_credit)
+    .clk           (clk),
+    .cycle         (cycle),
+    .rx_valid      (rx_valid),
+    .rx_flit       (rx_flit),
+    .rx_credit     (rx_credit),
+    .rx_ready      (rx_ready),
+    .tx_valid      (tx_valid),
+    .tx_credit     (tx_credit),
+    .outputs_known (u_sb.outputs_known)
   );
 
   rre_tb_mem u_mem (
-    .clk        (clk),
-    .cycle      (cycle),
-    .req_valid  (mem_req_valid),
-    .req_data   (mem_req_data),
-    .req_credit (mem_req_credit),
-    .rsp_valid  (mem_rsp_valid),
-    .rsp_data   (mem_rsp_data),
-    .ready      (mem_ready)
+    .clk           (clk),
+    .cycle         (cycle),
+    .req_valid     (mem_req_valid),
+    .req_data      (mem_req_data),
+    .req_credit    (mem_req_credit),
+    .rsp_valid     (mem_rsp_valid),
+    .rsp_data      (mem_rsp_data),
+    .ready         (mem_ready),
+    .outputs_known (u_sb.outputs_known)
   );
 
   rre_tb_apb u_apb (
@@ -175,6 +177,8 @@ module rre_tb;
     .clk            (clk),
     .cycle          (cycle),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .rx_valid       (rx_valid),
     .rx_flit        (rx_flit),
     .rx_credit      (rx_credit),

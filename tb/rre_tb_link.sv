@@ -8,7 +8,8 @@ module rre_tb_link
   input  logic         rx_credit,
   input  logic         rx_ready,
   input  logic         tx_valid,
-  output logic         tx_credit
+  output logic         tx_credit,
+  input  bit           outputs_known
 );
 
   // SETTINGS
@@ -89,10 +90,10 @@ module rre_tb_link
     bit           send;
 
     if (!reset_seen) begin
-      reset_seen = !rx_ready;
+      reset_seen = !rx_ready && outputs_known;
       rx_valid <= 1'b0;
       rx_flit <= '0;
-    end else if (!rx_ready) begin
+    end else if (!rx_ready || !outputs_known) begin
       if (ready_seen)
         cut_off();
       ready_seen = 0;
@@ -108,7 +109,7 @@ module rre_tb_link
     end
 
     send = 0;
-    if (rx_ready && messages.size() > 0) begin
+    if (rx_ready && outputs_known && messages.size() > 0) begin
       if (!pause_loaded) begin
         pause_left = flit_index == 0 ? messages[0].pause : messages[0].data_pause;
         if (rx_gap_percent > 0 && chance(rx_gap_percent))
@@ -150,7 +151,7 @@ module rre_tb_link
   always @(posedge clk) begin
     bit pulse;
 
-    if (!reset_seen || !rx_ready) begin
+    if (!reset_seen || !rx_ready || !outputs_known) begin
       tx_owed = tx_initial_credits;
       tx_due.delete();
       tx_credit <= 1'b0;

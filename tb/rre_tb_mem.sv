@@ -8,7 +8,8 @@ module rre_tb_mem
   output logic [3:0]      req_credit,
   output logic [3:0]      rsp_valid,
   output logic [3:0][319:0] rsp_data,
-  input  logic [3:0]      ready
+  input  logic [3:0]      ready,
+  input  bit              outputs_known
 );
 
   // ERROR KINDS
@@ -202,13 +203,19 @@ module rre_tb_mem
 
     for (int p = 0; p < ports; p++) begin
 
-      // Outputs before the first reset are noise, and a request counts only while the
-      // partition is out of reset.
-      if (!ready[p])
+      // Outputs are noise until a reset has reached the partition after power-up or a scan
+      // shift, and a request counts only while the partition is out of reset. A shift
+      // scrambles the generation bit, so responses owed across it are dropped.
+      if (!ready[p] && outputs_known)
         reset_seen[p] = 1;
-      if (!reset_seen[p]) begin
+      if (!reset_seen[p] || !outputs_known) begin
+        if (reset_seen[p]) begin
+          pending[p].delete();
+          credit_due[p].delete();
+        end
         req_credit[p] <= 1'b0;
         rsp_valid[p] <= 1'b0;
+        rsp_data[p] <= {random32(), random32(), random256()};
         continue;
       end
 

@@ -4,6 +4,8 @@ module rre_tb_scoreboard
   input  logic              clk,
   input  int                cycle,
   input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              rx_valid,
   input  logic [255:0]      rx_flit,
   input  logic              rx_credit,
@@ -128,18 +130,17 @@ module rre_tb_scoreboard
   // A reset reaches each domain through four stages after the pin, and its registers one
   // edge later. The partitions follow two cycles behind the top. The counts are the edges
   // after the pin changes at which the bench first samples the new value.
-  // In shift mode the resets follow the pin, and the counts drop by four.
+  // With test_mode set the resets follow the pin, and the counts drop by four.
   localparam int TOP_RESET_EDGES = 6;
   localparam int TOP_READY_EDGES = 6;
   localparam int PART_DELAY_EDGES = 2;
 
-  bit shift_mode = 0;
-
   function automatic int top_edges(int func_edges);
-    return shift_mode ? func_edges - 4 : func_edges;
+    return test_mode ? func_edges - 4 : func_edges;
   endfunction
 
   bit in_reset = 1;                    // nothing is judged before the first reset
+  bit outputs_known = 0;               // a reset has reached the outputs since power-up or a scan shift
   int reset_edges = 0;
   int release_edges = 0;
   bit rx_ready_seen = 0;
@@ -1087,18 +1088,32 @@ module rre_tb_scoreboard
       fail("an output changed between clock edges");
 
   // EACH EDGE
+  // Outputs carry noise after power-up and chain data during a scan shift, so nothing is
+  // judged until a reset has reached their registers. The generation bit has no reset and is
+  // learnt again from the next request.
   always @(posedge clk) begin
-    if (!rst_n && in_reset) begin
+    if (scan_en) begin
+      outputs_known = 0;
+      reset_edges = 0;
+      for (int p = 0; p < ports; p++)
+        generation_known[p] = 0;
+    end else if (!rst_n && in_reset) begin
       reset_edges++;
-      for (int p = 0; p < ports; p++) begin
-        if (mem_req_valid[p] && mem_ready[p])
-          take_request_in_reset(p, mem_req_data[p]);
-        else if (!mem_req_valid[p] && mem_req_data[p] != '0)
-          fail($sformatf("mem%0d_req_data not zero while mem%0d_req_valid is 0 during the reset", p, p));
+      if (reset_edges >= top_edges(TOP_RESET_EDGES) + PART_DELAY_EDGES)
+        outputs_known = 1;
+
+      // A later reset finds the state from before it, and requests may still leave.
+      if (outputs_known) begin
+        for (int p = 0; p < ports; p++) begin
+          if (mem_req_valid[p] && mem_ready[p])
+            take_request_in_reset(p, mem_req_data[p]);
+          else if (!mem_req_valid[p] && mem_req_data[p] != '0)
+            fail($sformatf("mem%0d_req_data not zero while mem%0d_req_valid is 0 during the reset", p, p));
+        end
+        if (rx_valid)
+          take_flit_in_reset(rx_flit);
+        take_tx_in_reset();
       end
-      if (rx_valid)
-        take_flit_in_reset(rx_flit);
-      take_tx_in_reset();
       if (!rx_ready)
         window_data_left = 0;
       if (reset_edges >= top_edges(TOP_RESET_EDGES) && (tx_valid || rx_ready || rx_credit))

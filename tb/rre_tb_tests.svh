@@ -683,9 +683,10 @@
     shift_mode_reset();
   endtask
 
-  // In shift mode both clocks run at 10 ns and the resets follow their pins, past the
-  // synchronizers. The mode changes only while rst_n is low. Traffic afterwards shows that
-  // the block returns to func mode whole.
+  // With test_mode set both clocks run at 10 ns and the resets follow their pins, past the
+  // synchronizers. Raising scan_en as well shifts the chains, whose data reaches the outputs
+  // of a stitched netlist, so the block returns to func mode through a reset. The modes change
+  // only while rst_n is low. Traffic afterwards shows that the block returns whole.
   task automatic shift_mode_reset();
     int tags[$];
 
@@ -695,25 +696,23 @@
     default_shadow();
     wait_cycles(10);
     @(negedge clk);
-    scan_en = 1'b1;
     test_mode = 1'b1;
-    u_sb.shift_mode = 1;
     clock_ns = 10.0;
     wait_cycles(4);
     #(3.7);
     rst_n = 1'b1;
     wait_ready(20);
     wait_cycles(6);
-    if (scan_out != '0)
-      fail("scan_out not zero in shift mode");
 
     #(6.1);
     rst_n = 1'b0;
     wait_cycles(6);
     @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(8);
+    @(negedge clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    u_sb.shift_mode = 0;
     clock_ns = period_ns;
     wait_cycles(10);
     #(period_ns * 0.23);
