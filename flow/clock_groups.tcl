@@ -181,7 +181,7 @@ proc clock_leaves {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master in $::clock_buffers} {
+      if {$master in $::clock_buffers || ([info exists ::clock_delay_buffer] && $master eq $::clock_delay_buffer)} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -202,7 +202,8 @@ proc clock_leaves {net} {
 # its 25 fF clock pin loads no branch of the tree. The SRAM is then clocked one stage, the group
 # driver, ahead of the registers around it. Its inputs come straight from registers and need 50 ps
 # of hold, which the earlier edge covers without delay buffers in the channel, and its read data
-# gains the same time.
+# gains the same time. Where deep logic feeds the SRAM's inputs (sram_clock_on_leaf), the buffer
+# hangs on the leaf's output instead, beside the group drivers.
 proc hang_srams {sram_pins roots} {
   set sram_buffer [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
   set leaves {}
@@ -221,7 +222,7 @@ proc hang_srams {sram_pins roots} {
       }
     }
     lassign $best distance leaf_buffer
-    set source [[$leaf_buffer findITerm A] getNet]
+    set source [[$leaf_buffer findITerm [expr {$::sram_clock_on_leaf ? "Y" : "A"}]] getNet]
     set buffer [odb::dbInst_create $::block $sram_buffer clkbuf_sram_$index]
     set net [odb::dbNet_create $::block clknet_sram_$index]
     $net setSigType CLOCK

@@ -134,7 +134,6 @@ foreach inst $own_buffers {
   $inst setPlacementStatus PLACED
 }
 drivers_to_tree
-hang_srams $sram_pins $register_net
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -253,6 +252,52 @@ proc balance {groups targets rounds} {
   }
   return $arrivals
 }
+
+# LEAVES
+# The tree builder's leaves reached the group drivers over 96 ps at the slow corner (r13), the
+# band's width and its uneven clusters. Each leaf earlier than the leaf target gets a delay chain
+# ahead of its buffer, before the SRAMs hang on the leaves' inputs.
+proc leaf_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+set leaves [dict create]
+foreach leaf [clock_leaves $register_net] {
+  lassign $leaf net buffer
+  set pins [leaf_register_pins $net]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  dict set leaves [$buffer getName] [dict create source [$input getNet] loads [list $input] \
+    buffer $clock_delay_buffer pins $pins offset 0]
+}
+set arrivals [lsort -real [dict values [dict map {key group} $leaves {group_arrival $group}]]]
+set leaf_target [lindex $arrivals [expr {min([llength $arrivals] - 1, int([llength $arrivals] * $clock_leaf_quantile))}]]
+puts "[dict size $leaves] leaves from [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps,\
+  target [format %.1f $leaf_target] ps"
+set arrivals [balance $leaves [dict map {key group} $leaves {set leaf_target}] $clock_leaf_rounds]
+set arrivals [lsort -real [dict values $arrivals]]
+puts "leaves after balancing from [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps,\
+  [tcl::mathop::+ {*}[lmap key [dict keys $leaves] {chain_length $key}]] delay buffers"
+
+hang_srams $sram_pins $register_net
+estimate_parasitics -placement
 
 set register_pins {}
 foreach pin [all_registers -clock_pins -clock clk] {

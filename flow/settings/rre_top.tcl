@@ -47,6 +47,7 @@ set tns_end_percent 100
 set corridor_keepout_banks {2 3}
 
 # ROUTING
+set slew_margin 25                           ;# percent, as at the partition
 set min_routing_layer M2
 set max_routing_layer M7
 set max_supply_layer M9
@@ -59,16 +60,18 @@ set repair_corners {slow fast}
 set clock_port clk
 set clock_group_size 20                     ;# registers behind one group driver
 set clock_group_span 20.0                   ;# um, half the perimeter of a group
-set clock_gate_sizes {8 ICGx2_ASAP7_75t_L 14 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L}
-set clock_group_buffers {8 BUFx2_ASAP7_75t_L 14 BUFx3_ASAP7_75t_L 20 BUFx4_ASAP7_75t_L}
+# SLVT clock cells, as at the partition, where they took about 40 ps off the insertion delay (r11).
+set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL}
+set clock_group_buffers {8 BUFx2_ASAP7_75t_SL 14 BUFx3_ASAP7_75t_SL 20 BUFx4_ASAP7_75t_SL}
 set clock_stand_in DFFHQNx1_ASAP7_75t_L
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 12
 set clock_cluster_diameter 40              ;# um
 set sram_clock_pin clk
+set sram_clock_on_leaf 1
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
-set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_trunk_x 3.0                      ;# um, the trunk's west leg
 set clock_trunk_y 68.3                     ;# um, along the corridor
@@ -76,17 +79,24 @@ set clock_tap_y 74.3                       ;# um, partition taps below their clk
 set partition_latency_ps view              ;# from rre_part_slow.lib, or a figure in ps
 set clock_delay_step_ps 18.0               ;# first guess for one delay buffer
 set clock_balance_rounds 3
+set clock_leaf_quantile 1.0                 ;# leaves earlier than this share get delay chains
+set clock_leaf_rounds 5
 set setup_margin 5.0                       ;# ps
 set skip_setup_repair 1
-set hold_margin 5.0                        ;# ps
+# With a 5 ps margin the hold step added 8,496 delay cells to the band and global route overflowed
+# 112,689 times, mostly on M2 (r16a), so the top repairs hold to zero.
+set hold_margin 0.0                        ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
+set hold_mend_room 60.0                     ;# ps of setup slack a mended hold endpoint needs
+set hold_mend_rounds 2
 set min_clock_layer M4
 
 # USEFUL SKEW
 set gate_skew_buffer BUFx2_ASAP7_75t_L
 set gate_skew_step_ps 15.0                  ;# one buffer ahead of a gate at SS
 set gate_skew_max_ps 80.0
+set gate_skew_margin_ps 5.0
 
 # GLOBAL AND DETAILED ROUTE
 # The band's track budget counts the router's default reserve of 25% on every layer.
@@ -96,6 +106,7 @@ set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 10
 set allow_congestion 1
 set detail_route_iterations 64
+set partition_edge_strip 1.08                ;# um, the partition's core margin
 
 # FILL AND VIEWS
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).
