@@ -10,6 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # TIMING AGAINST THE TREE
 read_constraints 1
+keep_unbuffered_ports
 estimate_parasitics -placement
 report_clock_latency -clocks clk -digits 1
 report_clock_skew -setup -digits 1
@@ -31,7 +32,9 @@ if {$repair_setup} {
 # -97 ps at FF), and plain buffers ran out at 8,255. The HB delay cells, which the platform's list of
 # cells to avoid bars, are freed for hold repair alone.
 unset_dont_use [get_lib_cells $hold_cells]
+mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+mend_hold [lindex $hold_cells 0] $hold_mend_room
 set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement -max_displacement $max_displacement

@@ -129,3 +129,52 @@ proc check_all_pins_placed {} {
     error "[llength $missing] ports have no pin: [lrange $missing 0 9]"
   }
 }
+
+# Hold endpoints that repair_timing leaves (RSZ-0064, a scan hop on both levels) get a delay cell
+# ahead of the pin, where its setup slack can take one. Ahead of repair_timing, a few rounds of it
+# take the many port registers that need the same fix, which repair_timing mends one at a time.
+proc mend_hold {cell setup_room {rounds 1} {margin 0}} {
+  set mended 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Path objects die at the next timing update, so the endpoints are named before any slack is read.
+    set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {get_full_name [$path pin]}]
+    set pins {}
+    foreach pin $endpoints {
+      # Nets held free of buffers (the top's memory ports, straight into a partition) are left.
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        continue
+      }
+      set slack [get_property [get_pins $pin] slack_max]
+      if {![string is double -strict $slack] || $slack > $setup_room} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    set index 0
+    foreach pin [lsort -unique $pins] {
+      while {[[ord::get_db_block] findInst hold_mend_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_mend_$index \
+        -net_name hold_mend_net_$index
+      incr index
+      incr mended
+    }
+    estimate_parasitics -placement
+  }
+  puts "hold: $mended delay cells of $cell ahead of endpoints"
+}
+
+# The top's memory ports run straight into the partitions, and no cell may sit above a partition, so
+# repair leaves their nets alone.
+proc keep_unbuffered_ports {} {
+  foreach pattern $::unbuffered_ports {
+    foreach port [get_ports -quiet $pattern] {
+      set_dont_touch [get_nets [get_full_name $port]]
+    }
+  }
+}

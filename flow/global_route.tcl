@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_tree_stage cts.odb
+keep_unbuffered_ports
 
 set_dont_use $dont_use_cells
 # The top skips setup repair in this pass: after its tree each move took about six seconds with
@@ -39,7 +40,7 @@ proc skew_late_gates {} {
   set added 0
   foreach gate [get_cells -filter "ref_name =~ ICG*"] {
     set name [get_full_name $gate]
-    set need [expr {$::setup_margin - [pin_slack [get_pins $name/ENA]]}]
+    set need [expr {$::gate_skew_margin_ps - [pin_slack [get_pins $name/ENA]]}]
     if {$need <= 0} {
       continue
     }
@@ -87,7 +88,7 @@ report_tns -min -digits 1
 # REPAIR ON ROUTED PARASITICS
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design -verbose
+repair_design -slew_margin $slew_margin -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift" ? 1 : 0}] $test_ports
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
@@ -110,9 +111,15 @@ if {[info exists gate_skew_buffer]} {
   }
 }
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
+mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $hold_margin
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+mend_hold [lindex $hold_cells 0] $hold_mend_room
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 

@@ -10,7 +10,8 @@ set die_height 201.42
 set core_margin 1.08
 set min_row_width 5.0
 set macro_halo 2.0
-set bank_channel 25.0
+# The router's last 224 violations sat in the channel's middle, between the bank columns (r11).
+set bank_channel 28.0
 set bank_row_gap 4.0
 set target_utilization 53.0
 
@@ -45,24 +46,33 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 12
 set clock_cluster_diameter 30               ;# um
 set sram_clock_pin clk
+set sram_clock_on_leaf 0
 set setup_margin 5.0                       ;# ps
 set hold_margin 5.0                        ;# ps, flat timing at the top reads a few ps worse
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
+set hold_mend_room 60.0                     ;# ps of setup slack a mended hold endpoint needs
+set hold_mend_rounds 0
 
 # USEFUL SKEW
 set gate_skew_buffer BUFx2_ASAP7_75t_L
 set gate_skew_step_ps 15.0                  ;# one buffer ahead of a gate at SS
 set gate_skew_max_ps 80.0
+# Taking every gate under 60 ps of enable slack (r15b) cut the extracted TNS from 5.6 to 2.0 ns but
+# left WNS at -49.5 ps and took hold to -25.3 ps, so the step takes only failing gates.
+set gate_skew_margin_ps 5.0
 
 # ROUTING
+# Extracted slews ran up to 36% over the estimate at global route (r11), so repair keeps a margin.
+set slew_margin 25
 set min_routing_layer M2
 set max_routing_layer M6
 set max_supply_layer M6
 set min_clock_layer M4
 # The bank read data runs north and south through the bank block, where M1 to M4 stop at the
-# macros, so the vertical layers get their full capacity and the horizontal ones keep the reserve.
-set global_route_adjustments {M2 0.25 M3 0.05 M4 0.25 M5 0.0 M6 0.25}
+# macros. M5 gets its full capacity. M3 keeps a small reserve, since with none (r11) the router's
+# last violations were M3 and V3 spacing in the channel.
+set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.0 M6 0.25}
 set congestion_iterations 30
 set detail_route_iterations 64
 
