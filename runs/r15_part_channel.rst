@@ -58,3 +58,38 @@ the extent of all its shapes and some shape of this layout lies in the core
 margin. The top was placed with r11's abstract, so it keeps its wires out of a
 1.08 um strip along both edges of each partition (``partition_edge_strip``, in
 the detailed route stage).
+
+Sign-off of run a
+-----------------
+
+``signoff run signoff/rre_part.toml -D build=<run a's build folder>`` on commit
+4003b3a (RTL of 5eafe85), once the stale pending rows were removed::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.050644 ns (at least 0), u_lreq.read_slot_reg[0]/QN to _59005__clone1/ENA; 314 of 19182 endpoints miss, by 5.592 ns in all
+            fail hold/func/FF: -0.003795 ns (at least 0), u_issue.read_sector_reg[20]/QN to u_issue.write_sector_2_reg[20]/D; 8 of 19182 endpoints miss, by 0.009696 ns in all
+    PASS  rtl          7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.1506 % (at most 0.75), 8.05 mV at u_lout.u_header.u_ram (78.42, 45.072)
+            fail drop/VSS: 1.1153 % (at most 0.75), 7.81 mV at u_lout.u_header.u_ram (78.42, 44.688)
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN rre_part (not signed off): 25 passed; open: ir, slack, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Figures from the same run: 35,211 cells in synthesis (32,726 logic), 8,577
+registers, 57.9% utilization, 476,761 um of wire, no router violation, port
+skew 26.2 ps at FF, clock slew 39.1 ps, 44.2 mW at TT on the workload (26.3 mW
+in the SRAMs), setup +106.6 ps at TT and +144.8 ps at FF. The DRC deck ran on
+51 of the die's 252 windows, as the command draws them. The first run of the
+same database, with the old pending rows still in place, passed the same
+checks and failed only on those rows.
+
+Run b, routed again, came out at -49.5 ps of setup (TNS -2.0 ns) and -25.3 ps
+of hold at FF, with latency 216 to 377 ps: the skew chains delayed the gated
+registers, so hold got worse while the worst enables did not move. Run a is the
+partition handed to the top, and the partition keeps the step's 5 ps margin.

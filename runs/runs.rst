@@ -1,26 +1,31 @@
 Runs
 
-====  ========  ===================  ========  ==========  ====  ============  ===  ==============================
-run   level     stage reached        WNS (ps)  TNS (ps)    hold  overflow      DRC  area (um2)
-====  ========  ===================  ========  ==========  ====  ============  ===  ==============================
-r01   rre_part  synthesis, 64 lines                                                 5,438 cells + 6,312 SRAM
-r01   rre_part  synthesis, 48 lines                                                 4,763 cells + 6,312 SRAM
-r01   rre_top   synthesis                                                           11,059 cells + 7,629 SRAM
-r02   rre_part  detailed placement   -0.5      -0.8                                 12,096 (64 lines, partial RTL)
-r02   rre_part  detailed placement   -5.1      -18.7             639 (GR)           12,124
-r03   rre_top   global placement     -1,134.1  -2,070,379        248,090 (GR)       detailed placement failed
-r04   rre_part  detailed placement   +37.3     0                 738 (GR)           12,134
-r04b  rre_part  detailed placement   +6.7      0                 989 (GR)           views for r06 and r07
-r05a  rre_top   detailed placement   -67.8     -85,962           15,992 (GR)        area not kept
-r05b  rre_top   detailed placement   -169.0    -762,242                             report not run
-r05c  rre_top   detailed placement   -87.4     -141,450          4,888 (GR)         12,011 cells + 99,646 macros
-r05d  rre_top   resize               -206.5    -1,368,278                           detailed placement failed
-r06   rre_top   detailed placement   -55.1     -443              7,763 (GR)         11,908 cells + 99,646 macros
-r07   rre_top   detailed placement   -26.9     -75.7             1,008 (GR)         11,815 cells + 99,646 macros
-r08   rre_part  detailed route       -142.5    -5,795      +1.9  0 (GR)        45   stopped at iteration 16
-r09   rre_top   detailed placement   +2.2      0                 10,874 (GR)        band 2.16 um taller, not kept
-r10   rre_part  detailed route       -51.2     -6,327      +5.0  0 (GR)        9    stopped in iteration 43, no database
-r11   rre_part  detailed route       -50.8     -7,315      +0.8  0 (GR)        224  SLVT clock cells, gate skew; 8 rounds
-r12   rre_top   detailed placement   -0.1      -0.1              117 (GR)           corridor keep-outs over banks 2 and 3
-r13   rre_top   clock tree           -188.1    -155,116    -74.7                    band registers 523 to 647 ps; repair stopped
-====  ========  ===================  ========  ==========  ====  ============  ===  ==============================
+====  ========  ===================  ========  ==========  =====  ============  ===  ================================================
+run   level     stage reached        WNS (ps)  TNS (ps)    hold   overflow      DRC  area (um2)
+====  ========  ===================  ========  ==========  =====  ============  ===  ================================================
+r01   rre_part  synthesis, 64 lines                                                  5,438 cells + 6,312 SRAM
+r01   rre_part  synthesis, 48 lines                                                  4,763 cells + 6,312 SRAM
+r01   rre_top   synthesis                                                            11,059 cells + 7,629 SRAM
+r02   rre_part  detailed placement   -0.5      -0.8                                  12,096 (64 lines, partial RTL)
+r02   rre_part  detailed placement   -5.1      -18.7              639 (GR)           12,124
+r03   rre_top   global placement     -1,134.1  -2,070,379         248,090 (GR)       detailed placement failed
+r04   rre_part  detailed placement   +37.3     0                  738 (GR)           12,134
+r04b  rre_part  detailed placement   +6.7      0                  989 (GR)           views for r06 and r07
+r05a  rre_top   detailed placement   -67.8     -85,962            15,992 (GR)        area not kept
+r05b  rre_top   detailed placement   -169.0    -762,242                              report not run
+r05c  rre_top   detailed placement   -87.4     -141,450           4,888 (GR)         12,011 cells + 99,646 macros
+r05d  rre_top   resize               -206.5    -1,368,278                            detailed placement failed
+r06   rre_top   detailed placement   -55.1     -443               7,763 (GR)         11,908 cells + 99,646 macros
+r07   rre_top   detailed placement   -26.9     -75.7              1,008 (GR)         11,815 cells + 99,646 macros
+r08   rre_part  detailed route       -142.5    -5,795      +1.9   0 (GR)        45   stopped at iteration 16
+r09   rre_top   detailed placement   +2.2      0                  10,874 (GR)        band 2.16 um taller, not kept
+r10   rre_part  detailed route       -51.2     -6,327      +5.0   0 (GR)        9    stopped in iteration 43, no database
+r11   rre_part  detailed route       -50.8     -7,315      +0.8   0 (GR)        224  SLVT clock cells, gate skew; 8 rounds
+r12   rre_top   detailed placement   -0.1      -0.1               117 (GR)           corridor keep-outs over banks 2 and 3
+r13   rre_top   clock tree           -188.1    -155,116    -74.7                     band registers 523 to 647 ps; repair stopped
+r14   rre_top   clock tree           -343.8    -193,165    -94.1                     leaf chains: band 551 to 603 ps; before repair
+r15a  rre_part  detailed route       -50.6     -5,592      -3.8   0 (GR)        0    channel 28 um, M3 0.15; sign-off OPEN, 25 passed
+r15b  rre_part  detailed route       -49.5     -1,972      -25.3  0 (GR)        0    gate skew to 60 ps at global route; not kept
+r16a  rre_top   global route         -849.0    -707,293    -153   112,689 (GR)       hold cells on the memory port nets
+r16c  rre_top   global route         -423.0    -757,235    -199   434 (GR)           memory port nets dont_touch; before repair
+====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

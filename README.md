@@ -12,7 +12,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a hierarchy: the
 top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 (20 `fakeram7_64x256`, 2 `fakeram_256x64`, 4 `fakeram7_64x28`).
 
-![rre_part routed and filled (run r11)](doc/images/rre_part_routed.png)
+![rre_part routed and filled (run r15a)](doc/images/rre_part_routed.png)
 
 ![rre_top after detailed placement (run r12)](doc/images/rre_top_placed.png)
 
@@ -23,92 +23,88 @@ the records of runs that decided something.
 
 ## Status
 
-The trial netlist is complete: full RTL, bench, models, constraints, and both
-levels placed at 0.909 ns. The first full pass (clock trees, routing, GDS and
-sign-off at both levels) is under way and open. The partition is routed to GDS
-with its views written (r11), still with 224 router violations and a setup miss
-of 50.8 ps, and its full sign-off run (`make signoff LEVEL=rre_part`) passes 19
-checks and fails 9, each listed in `signoff/pending` and below. The top has its
-placement and a first clock tree (r12, r13) but is not routed. Nothing is
-signed off.
+The first full pass (clock trees, routing, GDS and sign-off at both levels) is
+under way. The partition is routed with no violation left, streamed to GDS with
+its views written (r15a), and its full sign-off run passes 25 checks and
+leaves three open: setup (-50.6 ps) and hold (-3.8 ps) after extraction, the
+static IR drop (1.15% against 0.75%), and the run record. The top has its
+placement, a balanced clock tree and hold repair after it (r12, r14, r16), but
+is not routed yet. Nothing is signed off.
 
-RTL freeze is not declared yet. The last RTL change is commit 9009a88, and the
-runs of this pass called for none (the gate-enable misses and the top's
-overflow were cured in the flow and the floorplan), but the partition's first
-full sign-off run found two things that may: the gate-level bench trips an RTL
-assertion from a random start state, and 50 registers differ from the RTL in
-the sign-off's comparison. Freeze waits for those findings.
+RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
+partition called for two RTL changes, both made. The gather unit read its
+pending and status tables at line ids 48 to 63 as X (the `rtl` check's random
+runs reach them through the memory response tag), and the RTL's immediate
+assertions fired from random start states before the first reset. With those
+changes and a bench that judges outputs once the reset has acted, the
+partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
+reason from a report, a review or a failing test, given in the commit.
 
-Function figures come from commit ce7395d and the CI run of de4f296 (RTL
-unchanged since 9009a88). Layout figures come from the runs named in each row:
-r04 on commit 975216f, r07 on 1025ae6, r10 on 1a4e25e, r11 on the partition
-settings of f1ea8fc (SLVT clock cells, gate skew) with the fill and net names of
-6212843, r12 and r13 on 1d56bec and 8e3ea35.
+Function figures come from the sign-off run of r15a on commit 4003b3a (RTL of
+5eafe85). Layout figures come from the runs named in each row: r04 on commit
+975216f, r07 on 1025ae6, r11 on f1ea8fc and 6212843, r12 on 1d56bec, r14 on
+b733f0e, r15 and r16 on the flow of 4003b3a.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | read line rate, sustained | at most 4.0 cycles a line | 4.00 | bench `+test=workload` |
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
-| bench runs | all pass | 12 of 12, 8.9 s together | `signoff --only bench` |
+| bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r15a sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r15a sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| core clock at SS, `rre_part`, global route | WNS 0 | -51.2 ps, TNS -6.3 ns (all clock-gate enables) | r10 |
-| the same with SLVT clock cells and gate skew | WNS 0 | +6.1 ps, hold +4.8 ps | r11 |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | -50.8 ps, TNS -7.3 ns; hold +0.8 ps at FF | r11 |
+| core clock at SS, `rre_part`, global route | WNS 0 | +5.3 ps, hold +4.5 ps | r15a |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | -50.6 ps, TNS -5.6 ns on 314 endpoints (clock-gate enables); hold -3.8 ps at FF on 8 | r15a sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
-| partition clock latency at SS | 200 ps inside a partition | 240 to 368 ps from the port, routed (r11), about 50 ps of it the port's modelled driver | r11 |
-| top clock, all sinks at SS | within 100 ps, insertion at most 595 ps | 513 to 647 ps, insertion 647 ps | r13 |
-| port registers against their level's mean (R11) | 30 ps | top -44.7 to +18.8 ps at SS | r13 |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,051 (32,623 without buffers) | r08 |
+| core clock at SS, `rre_top`, after the tree and hold repair | WNS 0 | -156.1 ps, TNS -121.7 ns (setup repair skipped); hold -29.5 ps at the partitions' memory pins | r16c |
+| partition clock latency at SS | 200 ps inside a partition | 217 to 315 ps from the port, routed | r15a |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 551 to 603 ps (52 ps), insertion 603 ps | r14c |
+| port registers against their level's mean (R11) | 30 ps | top -29.9 to +20.0 ps at SS (r14c); partition 25.2 ps (r11 sign-off) | r14c, r11 |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r15a sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 56,332 (52,145 without buffers) | r06 |
-| utilization, own script | 53% | partition 53.9% (r04), top 45.1% (r12) | r04, r12 |
-| top global route overflow (R9) | 0 | 117 at placement (ten rounds), 14 after thirty | r12 |
-| partition global route overflow | 0 | 0 after the tree | r10, r11 |
-| `signoff run`, `rre_part` | SIGNOFF PASS | FAIL: 19 passed; gatesim, rtl, routing, ir, drc, lvs, slack, electrical, record failed | r11 |
-| port-register skew, `rre_part` (R11) | 30 ps | 25.2 ps | r11 sign-off |
-| static IR drop, `rre_part` | 0.75% | 1.15% on VDD and VSS | r11 sign-off |
-| partition detailed route | 0 violations | 224 after eight rounds (r11); r10 was stopped at 9 in its 43rd round | r11, r10 |
-| SLVT share | at most 28% of cells | partition 9.9% routed (r11); 7.1% flat on the placed netlists | r11, `make vt-share` |
+| utilization, own script | 53% | partition 59% routed (r15a), top 45.1% placed (r12) | r15a, r12 |
+| top global route overflow (R9) | 0 | 434 after the tree and hold repair, before repair at global route | r16c |
+| partition global route overflow | 0 | 0 | r15a |
+| `signoff run`, `rre_part` | SIGNOFF PASS | OPEN: 25 passed; ir, slack and record open | r15a sign-off |
+| static IR drop, `rre_part` | 0.75% | 1.15% on VDD, 1.12% on VSS, at the header SRAM | r15a sign-off |
+| partition detailed route | 0 violations | 0 | r15a |
+| partition DRC and LVS | clean | clean (DRC on 51 of 252 windows, as the command draws them) | r15a sign-off |
+| slew at SS, `rre_part` | at most 320 ps | no pin over | r15a sign-off |
+| SLVT share | at most 28% of cells | partition 7.7% routed (r15a) | r15a |
 | scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r11 own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The partition (r11) is routed in eight router rounds and still has 224
-  violations, mostly end-of-line keep-outs, shorts and spacing on M3 and V3.
-  r10, with 64 rounds allowed, came down to 9 but spent over two hours in the
-  router's stubborn-tile rounds and was stopped without a database.
-- The routed partition misses setup by 50.8 ps (TNS -7.3 ns) at SS, on
-  clock-gate enables and bank write data. At global route it met setup and hold
-  (+6.1 ps, +4.8 ps), but the extracted clock is later than the estimate, so the
-  gates' lead over their registers grew. Hold meets (+0.8 ps at FF).
-- The partition's gate-level bench fails (`gatesim`, all 24 runs): from
-  random start states the synthesized netlist drives `mem_req_data` non-zero
-  while `mem_req_valid` is 0 in the first reset cycles, before the synchronous
-  reset reaches the output register, and on the final netlist the arbiter's
-  assertion (`rtl/rre_rel_arb.sv:117`) fires at 0 ns. Both checks need the
-  reset's first edges excluded, which is not done yet.
-- The sign-off's comparison of the final netlist with the RTL (`rtl`) finds 50
-  of 7,623 registers whose next state differs (`head_valid`, `head_write`,
-  `head_line` and more) while equivalence with the synthesized netlist passes.
-  The cause is not found yet; it may be a real difference between the RTL and
-  synthesis, and the RTL freeze waits for it.
-- The partition's router, DRC and LVS misses (224 violations, 10 markers, 32
-  shorts) all sit in one spot between the bank SRAM columns (x 48 to 64 um,
-  y 88 to 105 um). Its static IR drop is 1.15% against 0.75%, worst at the
-  header SRAM, and 146 pins exceed the slew limit at SS.
-- The partition's insertion delay is about 300 ps from its pin at SS, over the
-  plan's 200 ps, and the top's tree puts the farthest partition pin at 323 ps
-  against 300 (r13), so the deepest sinks reach 647 ps against the 595 ps cap.
-- The top's tree spreads the band's registers over 124 ps at SS (r13), over the
-  100 ps bar, and its port registers reach -44.7 ps of their mean, over 30 ps.
-  Repair after the tree did not finish (hold stopped at -74.7 ps), and the top
-  is not routed. A tree for each trunk region did not narrow the spread
-  (r13b), so the spread comes from inside the tree builder's trees.
-- The top's global route leaves 117 overflows after ten rounds (r12), which
-  the global route stage allows for detailed routing to clear; that is
-  unproven until the top is routed.
+- The routed partition misses setup by 50.6 ps at SS (314 endpoints, TNS
+  -5.6 ns), all on clock-gate enables whose long wires to the gate clones the
+  global route underestimated, and hold by 3.8 ps at FF on 8 endpoints. An
+  ECO round on the routed database (repair on the extracted wires, then an
+  incremental route) was tried and did not run: inside an incremental route
+  the resizer could not build trees from the global routes of the routed
+  database (RSZ-0074, also after a fresh global route), and outside one the
+  first resize crashed in the router's callback (`addDirtyNet`).
+  Delaying every gate with less than 60 ps of enable slack at global route
+  (r15b) did not help: WNS -49.5 ps, hold -25.3 ps.
+- The partition's static IR drop is 1.15% against 0.75%, worst at the header
+  SRAM, with the grid fed over its M6 straps. The grid has not been changed
+  yet.
+- The partition's insertion delay is 217 to 315 ps from its pin at SS, over
+  the plan's 200 ps.
+- The top is not routed. After the tree, hold repair and global route (r16c)
+  434 overflows are left. Setup repair at the top is skipped: after the tree
+  it missed by 159 ps on 2,053 endpoints, clock-gate enables and SRAM inputs,
+  and `repair_timing` took about four seconds a move without improving the
+  worst one.
+- The top's tree reaches 603 ps against the 595 ps cap, and the top was
+  balanced against r11's partition view (registers 259 ps behind the pin),
+  while r15a's view puts them at 233 ps.
+- Hold at the top needs a delay cell on most rx inputs and scan hops: 5,152
+  cells after the tree (r16c), leaving -29.5 ps at the partitions' memory
+  pins, whose nets take no cell. An input's minimum delay of 0 counts from
+  the mean clock, and the capture clock is taken late (derate 1.05).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
 - One mutant survivor, `rtl/rre_ord_q.sv:644` (the staging link written every
@@ -119,6 +115,11 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The bench cannot see a wrong descriptor bank choice, which only adds stall
   cycles. The choice was checked equal to the old one in every cycle of the
   twelve runs by a probe that is not part of the bench.
+- The bench's reset checks were shown to fail on three mutated RTL copies (data
+  leaking during reset, a data bit tied to reset, the test-mode reset bypass
+  removed), but those copies are not kept as cases in the repository. In the
+  top's gate-level run a scan shift will scramble the APB side, which the
+  shift phase of `reset_core` does not reset yet.
 - The scan shift simulation of the whole top (20 chains, 52,990 flops) passed
   once and takes about an hour, so CI runs the partition's only. The stitch
   ends no chain on a synchronizer's first stage, but a flop fed straight from
@@ -130,7 +131,7 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   partition's pin arrival includes its port wire, and tie cells are exempt from
   the annotation check because OpenSTA cannot stitch a tie net across the
   hierarchy.
-- No routed hold, power, IR, DRC or LVS figure exists yet.
+- No routed figure exists for the top: hold, power, IR, DRC or LVS.
 
 ## Building and testing
 
@@ -146,9 +147,9 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took about 13 minutes on this machine
-(from a clean clone of de4f296, 23 of 23 steps passed; later commits change
-documents only). Other targets:
+through a partition. A whole `make check` took about 15 minutes on this machine
+(from a clean clone of 4003b3a, 23 of 23 steps passed in 877 s; later commits
+change documents only). Other targets:
 
 | target | does |
 |---|---|
