@@ -124,8 +124,8 @@ figures.
        chosen so that the die (496.84 x 279.74 um) stays near 1.8:1.
      - top placement runs r05 to r07 and r09 (global route overflow under
        the band's cuts); the cut table in the plan
-     - open: 1,008 overflows at placement in r07, east of staging pair 1 and
-       over the rx gap; 10,874 in r09 around the descriptor pair
+     - open: 117 overflows at placement with the corridor keep-outs (r12),
+       434 after the tree and hold repair (r16c); the top is not routed yet
    * - R10
      - serious
      - Top utilization: the first plan declared a miss in advance at a figure
