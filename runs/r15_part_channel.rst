@@ -89,6 +89,10 @@ in the SRAMs), setup +106.6 ps at TT and +144.8 ps at FF. The DRC deck ran on
 same database, with the old pending rows still in place, passed the same
 checks and failed only on those rows.
 
+The own checks (``make own-checks``) pass on run a's final database: the scan
+shift through all four chains (8,577 flops, 2,241 shift cycles), the SLVT share
+(7.7% of 43,070 cells), the four-state reset simulation and the reset tree.
+
 Run b, routed again, came out at -49.5 ps of setup (TNS -2.0 ns) and -25.3 ps
 of hold at FF, with latency 216 to 377 ps: the skew chains delayed the gated
 registers, so hold got worse while the worst enables did not move. Run a is the

@@ -72,8 +72,8 @@ b733f0e, r15 and r16 on the flow of 4003b3a.
 | partition detailed route | 0 violations | 0 | r15a |
 | partition DRC and LVS | clean | clean (DRC on 51 of 252 windows, as the command draws them) | r15a sign-off |
 | slew at SS, `rre_part` | at most 320 ps | no pin over | r15a sign-off |
-| SLVT share | at most 28% of cells | partition 7.7% routed (r15a) | r15a |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r11 own checks |
+| SLVT share | at most 28% of cells | partition 7.7% routed | r15a own checks |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r15a own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
