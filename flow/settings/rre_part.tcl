@@ -23,6 +23,8 @@ set pin_pitch 0.144
 # POWER
 set power_pin_layer M6
 set m5_strap_pitch 4.32
+# The static drop peaked at the header SRAM at 1.15% with 0.12 um straps (r15a).
+set m5_strap_width 0.216
 set m6_strap_pitch 8.64
 
 # PLACEMENT
