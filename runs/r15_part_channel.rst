@@ -97,3 +97,15 @@ Run b, routed again, came out at -49.5 ps of setup (TNS -2.0 ns) and -25.3 ps
 of hold at FF, with latency 216 to 377 ps: the skew chains delayed the gated
 registers, so hold got worse while the worst enables did not move. Run a is the
 partition handed to the top, and the partition keeps the step's 5 ps margin.
+
+Run c: wider M5 straps
+----------------------
+
+Run a's static drop (1.15% at the header SRAM) called for a stronger grid
+below M6. Run c is run a from its taps with the partition's M5 straps at
+0.216 um instead of 0.12 um (``m5_strap_width``). OpenROAD's own analysis
+(``analyze_power_grid -source_type STRAPS``, vectorless, on the placed
+databases) gives a worst drop of 25.0 mV (3.57%) for run a and 19.1 mV (2.72%)
+for run c. That method is not the sign-off's and reads about three times
+higher, so it only ranks the two grids. Global route still had no overflow,
+with 5% fewer M5 resources, and met setup (+6.6 ps) with hold at -0.6 ps.

@@ -88,9 +88,11 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   first resize crashed in the router's callback (`addDirtyNet`).
   Delaying every gate with less than 60 ps of enable slack at global route
   (r15b) did not help: WNS -49.5 ps, hold -25.3 ps.
-- The partition's static IR drop is 1.15% against 0.75%, worst at the header
-  SRAM, with the grid fed over its M6 straps. The grid has not been changed
-  yet.
+- The partition's static IR drop is 1.15% against 0.75% (r15a), worst at the
+  header SRAM, with the grid fed over its M6 straps. The flow's M5 straps are
+  0.216 um wide since commit de59b68 (0.12 before), which took OpenROAD's own
+  estimate on the placed partition from 3.57% to 2.72% (r15c); r15c's
+  sign-off figure is given in its record.
 - The partition's insertion delay is 217 to 315 ps from its pin at SS, over
   the plan's 200 ps.
 - The top is not routed. After the tree, hold repair and global route (r16c)
@@ -148,7 +150,7 @@ clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
 through a partition. A whole `make check` took about 15 minutes on this machine
-(from a clean clone of 4003b3a, 23 of 23 steps passed in 877 s; later commits
+(from a clean clone of de59b68, 23 of 23 steps passed in 938 s; later commits
 change documents only). Other targets:
 
 | target | does |
