@@ -109,3 +109,8 @@ databases) gives a worst drop of 25.0 mV (3.57%) for run a and 19.1 mV (2.72%)
 for run c. That method is not the sign-off's and reads about three times
 higher, so it only ranks the two grids. Global route still had no overflow,
 with 5% fewer M5 resources, and met setup (+6.6 ps) with hold at -0.6 ps.
+
+Run c's detailed route was killed by the out-of-memory killer in its second
+round (19 GB, with CI and the top's global route running beside it), so it has
+no routed database and no sign-off figure. The wider straps are in the flow
+since commit de59b68 on the strength of the ranking above.

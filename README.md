@@ -91,8 +91,9 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The partition's static IR drop is 1.15% against 0.75% (r15a), worst at the
   header SRAM, with the grid fed over its M6 straps. The flow's M5 straps are
   0.216 um wide since commit de59b68 (0.12 before), which took OpenROAD's own
-  estimate on the placed partition from 3.57% to 2.72% (r15c); r15c's
-  sign-off figure is given in its record.
+  estimate on the placed partition from 3.57% to 2.72% (r15c). r15c's
+  detailed route was killed by the machine's memory limit while CI ran beside
+  it, so the wider straps have no sign-off figure yet.
 - The partition's insertion delay is 217 to 315 ps from its pin at SS, over
   the plan's 200 ps.
 - The top is not routed. After the tree, hold repair and global route (r16c)
