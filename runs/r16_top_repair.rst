@@ -51,6 +51,8 @@ After run c's repair (placement estimate, SS setup and FF hold)::
 The global route stage of run c then took the tree's database through global
 route (434 overflows, setup -423.0 ps and hold -198.8 ps on the routed
 estimate before its own repair) and ``repair_design`` (1,344 buffers for 817
-slew and 4 capacitance misses). Its first incremental route after that repair
-had not finished after 30 minutes when the session ended, so the stage left no
-database, and the top was not routed in this pass.
+slew and 4 capacitance misses). The incremental route after that repair ran
+on one thread for 90 minutes without finishing (the first full global route
+took 12) and was stopped, so the stage left no database, and the top was not
+routed in this pass. The skew step, the hold rounds and the repair at global
+route did not run.

@@ -97,7 +97,8 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The partition's insertion delay is 217 to 315 ps from its pin at SS, over
   the plan's 200 ps.
 - The top is not routed. After the tree, hold repair and global route (r16c)
-  434 overflows are left. Setup repair at the top is skipped: after the tree
+  434 overflows are left, and the incremental route after the repair at
+  global route ran 90 minutes on one thread without finishing. Setup repair at the top is skipped: after the tree
   it missed by 159 ps on 2,053 endpoints, clock-gate enables and SRAM inputs,
   and `repair_timing` took about four seconds a move without improving the
   worst one.
