@@ -6,6 +6,9 @@ set_dont_use $dont_use_cells
 # The top skips setup repair in this pass: after its tree each move took about six seconds with
 # 2,110 endpoints failing on the band's skew, and -max_iterations did not stop it.
 set repair_setup [expr {![info exists skip_setup_repair] || !$skip_setup_repair}]
+# Margins for repair on global-route parasitics, where the level sets them apart from the tree's.
+set route_setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : $setup_margin}]
+set route_hold_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -96,7 +99,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -verbose
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent -verbose
 }
 # The chains are added inside an incremental route, since the router must know their nets before
 # the legalizer moves their cells (a crash in addDirtyNet otherwise).
@@ -107,16 +110,16 @@ if {[info exists gate_skew_buffer]} {
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_skew.rpt
   estimate_parasitics -global_routing
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -verbose
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent -verbose
   }
 }
 unset_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
-mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $hold_margin
+mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $route_hold_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 mend_hold [lindex $hold_cells 0] $hold_mend_room
 set_dont_use [get_lib_cells $hold_cells]

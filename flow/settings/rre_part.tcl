@@ -26,6 +26,14 @@ set m5_strap_pitch 4.32
 # The static drop peaked at the header SRAM at 1.15% with 0.12 um straps (r15a).
 set m5_strap_width 0.216
 set m6_strap_pitch 8.64
+# With the first M6 strap 0.8 um above the core's edge, the last sat 8 um below the top edge, whose
+# rows had the worst drop outside the header (5.8 mV, r15a). This offset leaves about 4.5 um at
+# either edge.
+set m6_strap_offset 4.28
+set bank_sram_masters {fakeram7_64x256}
+set header_sram_master fakeram7_64x28
+set header_m5_pitch 1.08
+set header_m6_pitch 2.88
 
 # PLACEMENT
 set place_density 0.60
@@ -51,6 +59,11 @@ set sram_clock_pin clk
 set sram_clock_on_leaf 0
 set setup_margin 5.0                       ;# ps
 set hold_margin 5.0                        ;# ps, flat timing at the top reads a few ps worse
+# At global route the margins cover the step to extracted parasitics. In r15a the worst clock-gate
+# enable went from +5.3 ps at global route to -50.6 ps after extraction (a long wire's delay grew
+# by most of it), and hold from 0 to -3.8 ps.
+set grt_setup_margin 40.0                  ;# ps
+set grt_hold_margin 12.0                   ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 set hold_mend_room 60.0                     ;# ps of setup slack a mended hold endpoint needs
