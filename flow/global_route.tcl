@@ -80,8 +80,25 @@ proc skew_late_gates {} {
 # ROUTE
 # Without -allow_congestion the router stops on overflow, so detailed routing never starts on it.
 # The top allows a few, which detailed routing clears.
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
-  -verbose {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
+set route_args [list -congestion_iterations $congestion_iterations -verbose \
+  {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]]
+# Each round of repair below changes the netlist inside an incremental route. At the top, the
+# incremental route after repair_design ran 90 minutes on one thread without ending (r16c), while a
+# whole route takes 12 minutes, so the top routes everything again after each round instead.
+set full_reroute [expr {[info exists grt_full_reroute] && $grt_full_reroute}]
+proc begin_changes {} {
+  if {!$::full_reroute} {
+    global_route -start_incremental
+  }
+}
+proc end_changes {report} {
+  if {$::full_reroute} {
+    global_route {*}$::route_args -congestion_report_file $report
+  } else {
+    global_route -end_incremental -congestion_report_file $report
+  }
+}
+global_route {*}$route_args -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -93,17 +110,18 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $slew_margin -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift" ? 1 : 0}] $test_ports
-global_route -start_incremental
+begin_changes
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+end_changes $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent -verbose
 }
 # The chains are added inside an incremental route, since the router must know their nets before
-# the legalizer moves their cells (a crash in addDirtyNet otherwise).
-if {[info exists gate_skew_buffer]} {
+# the legalizer moves their cells (a crash in addDirtyNet otherwise). So a level that routes
+# everything again after each round leaves this step out.
+if {[info exists gate_skew_buffer] && !$full_reroute} {
   global_route -start_incremental
   skew_late_gates
   detailed_placement -max_displacement $max_displacement
@@ -114,17 +132,21 @@ if {[info exists gate_skew_buffer]} {
   }
 }
 unset_dont_use [get_lib_cells $hold_cells]
-global_route -start_incremental
+begin_changes
 mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $route_hold_margin
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {!$full_reroute} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-global_route -start_incremental
+if {!$full_reroute} {
+  global_route -start_incremental
+}
 mend_hold [lindex $hold_cells 0] $hold_mend_room
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+end_changes $reports/grt_congestion_timing.rpt
 
 set violations [check_placement -verbose]
 if {$violations > 0} {

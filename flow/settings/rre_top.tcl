@@ -105,6 +105,8 @@ set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # ten left 117, which the detailed router clears, so the top routes on after ten.
 set congestion_iterations 10
 set allow_congestion 1
+# The incremental route after repair_design ran 90 minutes on one thread without ending (r16c).
+set grt_full_reroute 1
 set detail_route_iterations 64
 set partition_edge_strip 1.08                ;# um, the partition's core margin
 

@@ -1,0 +1,108 @@
+source flow/common.tcl
+load_tree_stage route.odb
+keep_unbuffered_ports
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The routed clock and the long enable wires to the gate clones came out later than their
+# global-route estimate (r15a), so the last repair round reads the extracted wires.
+# The resizer tells the global router of every net it changes, which crashes outside an incremental
+# route (addDirtyNet), and the saved database has no guides for it, so the round routes globally
+# first and works inside an incremental route.
+global_route -congestion_iterations $congestion_iterations \
+  {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
+global_route -start_incremental
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco_start.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/eco_start.spef
+}
+utl::teeFileBegin $reports/eco_timing.txt
+puts "before the round"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+utl::teeFileEnd
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Setup is mended by cell size and threshold only. New buffers would need a tree built from the
+# global routes, which the rebuilt route does not give for every net (RSZ-0074, r15e), and moves
+# that rewire cells in place (buffer removal, pin swaps, gate clones) are left out as well.
+if {![info exists eco_setup] || $eco_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -skip_buffering \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+}
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use [get_lib_cells $hold_cells]
+
+# Cells that the round left alone stay where they are while the new and resized ones legalize.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations after the ECO round"
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+if {![design_is_routed -verbose]} {
+  error "nets are left unrouted after the ECO round"
+}
+set handle [open $reports/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "ECO route violations: $markers"
+
+save_stage eco.odb
