@@ -111,10 +111,11 @@ endif
 # Each stage reads the checkpoint before it, so a run restarts from the stage whose script changed.
 FINAL_FILES := $(addprefix $(BUILD_DIR)/final.,odb def v sdc spef)
 
-.PHONY: cts grt route fill final gds routed-image signoff
+.PHONY: cts grt route eco fill final gds routed-image signoff
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 fill: $(BUILD_DIR)/fill.odb
 final: $(FINAL_FILES)
 gds: $(BUILD_DIR)/final.gds
@@ -135,7 +136,11 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb flow/detail_route.tcl
 	$(call run_stage,detail_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/detail_route.tcl)
 
-$(BUILD_DIR)/fill.odb: $(BUILD_DIR)/route.odb flow/fill.tcl
+# One round of repair on extracted parasitics, then the changed nets are routed again.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl
+	$(call run_stage,eco,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
+
+$(BUILD_DIR)/fill.odb: $(BUILD_DIR)/eco.odb flow/fill.tcl
 	$(call run_stage,fill,$(OPENROAD) flow/fill.tcl)
 
 $(FINAL_FILES) &: $(BUILD_DIR)/fill.odb flow/final.tcl

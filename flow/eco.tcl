@@ -1,5 +1,11 @@
 source flow/common.tcl
 load_tree_stage route.odb
+# A level without the round passes its routed database on unchanged.
+if {![info exists eco_round] || !$eco_round} {
+  puts "ECO: no round at this level"
+  save_stage eco.odb
+  exit
+}
 keep_unbuffered_ports
 
 set_dont_use $dont_use_cells
@@ -70,29 +76,26 @@ if {$violations > 0} {
   error "$violations placement violations after the ECO round"
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
+# The detailed router keeps a net's old wires beside its new ones: with only the changed nets
+# cleared, its first round counted 1.1 million violations where the first route had 12,000 (r15e).
+# So every signal net loses its wires and the round routes the whole level again on the new guides.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved, [dict size $touched] nets routed again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTE

@@ -90,6 +90,8 @@ set min_clock_layer M4
 set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.0 M6 0.25}
 set congestion_iterations 30
 set detail_route_iterations 64
+# One round of repair on the extracted wires after the route, which is then routed again (eco.tcl).
+set eco_round 1
 
 # FILL
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).
