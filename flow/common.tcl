@@ -141,6 +141,10 @@ proc mend_hold {cell setup_room {rounds 1} {margin 0}} {
       -slack_max $margin] {get_full_name [$path pin]}]
     set pins {}
     foreach pin $endpoints {
+      # Output ports are left: the top's are its memory ports, whose nets take no cell (r18).
+      if {[get_pins -quiet $pin] eq ""} {
+        continue
+      }
       # Nets held free of buffers (the top's memory ports, straight into a partition) are left.
       set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
       if {$net ne "NULL" && [$net isDoNotTouch]} {
