@@ -53,8 +53,9 @@ if {![info exists eco_setup] || $eco_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -skip_buffering \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 }
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -hold -hold_margin $eco_hold -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells $hold_cells]
 
 # Cells that the round left alone stay where they are while the new and resized ones legalize.

@@ -33,7 +33,7 @@ set m6_strap_offset 4.28
 set bank_sram_masters {fakeram7_64x256}
 set header_sram_master fakeram7_64x28
 set header_m5_pitch 1.08
-set header_m6_pitch 2.88
+set header_m6_offset 43.08                 ;# um, the M6 pair across the header (y 44.4 to 45.1)
 
 # PLACEMENT
 set place_density 0.60
@@ -79,7 +79,8 @@ set gate_skew_margin_ps 5.0
 
 # ROUTING
 # Extracted slews ran up to 36% over the estimate at global route (r11), so repair keeps a margin.
-set slew_margin 25
+# With 25, sign-off read 44 pins over 320 ps at SS after r17's second route (r15a: none).
+set slew_margin 35
 set min_routing_layer M2
 set max_routing_layer M6
 set max_supply_layer M6
@@ -92,6 +93,8 @@ set congestion_iterations 30
 set detail_route_iterations 64
 # One round of repair on the extracted wires after the route, which is then routed again (eco.tcl).
 set eco_round 1
+# Sign-off read hold at -1.8 ps on input-port paths where the round had left +5.0 ps (r17).
+set eco_hold_margin 12.0                   ;# ps
 
 # FILL
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).

@@ -162,7 +162,7 @@ change documents only). Other targets:
 | `make signoff LEVEL=rre_top` | the same for the top, whose own checks add flat timing and the clock across the hierarchy |
 | `make abstract LEVEL=rre_part` | LEF and one Liberty view a corner of the routed partition, each in its own session |
 | `make place LEVEL=rre_top` | the top, with the partition as a hardened macro (needs the partition's views) |
-| `make cts`, `grt`, `route`, `fill`, `final`, `gds` | one back-end stage each, for either level |
+| `make cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | one back-end stage each, for either level; `eco` repairs on the extracted wires and routes again (partition only; the top passes its routed database on) |
 | `make scan-shift LEVEL=...`, `four-state`, `reset-tree` | the own checks; each has a `-cases` target with its failing inputs |
 | `make flat-timing`, `clock-hierarchy`, `vt-share` | flat timing and the clock tree across the hierarchy, one STA session a corner, and the SLVT share; each has a `-cases` target |
 | `make model` | the Murphi models (needs `rumur`) |
