@@ -131,22 +131,26 @@ if {[info exists gate_skew_buffer] && !$full_reroute} {
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent -verbose
   }
 }
-unset_dont_use [get_lib_cells $hold_cells]
-begin_changes
-mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $route_hold_margin
-detailed_placement -max_displacement $max_displacement
-if {!$full_reroute} {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+# The top's hold cells went in after its tree. At global route, mend_hold ran 35 minutes on the top
+# without ending its first round (r18), so the top leaves hold here.
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  begin_changes
+  mend_hold [lindex $hold_cells end] $hold_mend_room $hold_mend_rounds $route_hold_margin
+  detailed_placement -max_displacement $max_displacement
+  if {!$full_reroute} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  if {!$full_reroute} {
+    global_route -start_incremental
+  }
+  mend_hold [lindex $hold_cells 0] $hold_mend_room
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement -max_displacement $max_displacement
+  end_changes $reports/grt_congestion_timing.rpt
 }
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-if {!$full_reroute} {
-  global_route -start_incremental
-}
-mend_hold [lindex $hold_cells 0] $hold_mend_room
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement -max_displacement $max_displacement
-end_changes $reports/grt_congestion_timing.rpt
 
 set violations [check_placement -verbose]
 if {$violations > 0} {

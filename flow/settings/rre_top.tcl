@@ -107,6 +107,7 @@ set congestion_iterations 10
 set allow_congestion 1
 # The incremental route after repair_design ran 90 minutes on one thread without ending (r16c).
 set grt_full_reroute 1
+set grt_hold_repair 0
 set detail_route_iterations 64
 set partition_edge_strip 1.08                ;# um, the partition's core margin
 
