@@ -125,7 +125,9 @@ figures.
      - top placement runs r05 to r07 and r09 (global route overflow under
        the band's cuts); the cut table in the plan
      - open: 117 overflows at placement with the corridor keep-outs (r12),
-       434 after the tree and hold repair (r16c); the top is not routed yet
+       434 after the tree and hold repair (r16c), 739 after repair_design at
+       global route, most on M4 and M6 (r18); the top's detailed route left
+       12,165 violations after three rounds and was stopped (r18)
    * - R10
      - serious
      - Top utilization: the first plan declared a miss in advance at a figure

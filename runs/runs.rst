@@ -28,4 +28,7 @@ r15a  rre_part  detailed route       -50.6     -5,592      -3.8   0 (GR)        
 r15b  rre_part  detailed route       -49.5     -1,972      -25.3  0 (GR)        0    gate skew to 60 ps at global route; not kept
 r16a  rre_top   global route         -849.0    -707,293    -153   112,689 (GR)       hold cells on the memory port nets
 r16c  rre_top   global route         -423.0    -757,235    -199   434 (GR)           memory port nets dont_touch; before repair
+r17   rre_part  detailed route       +2.6      0           +5.0   0 (GR)        0    own header grid, GR margins, ECO round; sign-off FAIL (header cut off)
+r17b  rre_part  detailed route       +1.0      0           +9.2   0 (GR)        0    header on a core M6 pair; sign-off in the README
+r18   rre_top   detailed route       -416.9    -572,559    -204   739 (GR)      12k  figures at GR; route stopped in round 3
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -12,7 +12,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a hierarchy: the
 top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 (20 `fakeram7_64x256`, 2 `fakeram_256x64`, 4 `fakeram7_64x28`).
 
-![rre_part routed and filled (run r15a)](doc/images/rre_part_routed.png)
+![rre_part routed and filled (run r17b)](doc/images/rre_part_routed.png)
 
 ![rre_top after detailed placement (run r12)](doc/images/rre_top_placed.png)
 
@@ -24,12 +24,16 @@ the records of runs that decided something.
 ## Status
 
 The first full pass (clock trees, routing, GDS and sign-off at both levels) is
-under way. The partition is routed with no violation left, streamed to GDS with
-its views written (r15a), and its full sign-off run passes 25 checks and
-leaves three open: setup (-50.6 ps) and hold (-3.8 ps) after extraction, the
-static IR drop (1.15% against 0.75%), and the run record. The top has its
-placement, a balanced clock tree and hold repair after it (r12, r14, r16), but
-is not routed yet. Nothing is signed off.
+under way. The partition is routed with no violation left, repaired once more
+on its extracted wires and routed again (the `eco` stage), streamed to GDS
+with its views written (r17b). Its full sign-off run fails one check: 6 pins
+are over the 320 ps slew limit at SS (worst 330 ps). The other 26 checks pass,
+among them setup (+4.4 ps at SS), hold (+9.2 ps at FF), the static drop
+(0.56%), DRC, LVS, gatesim and mutants. The top has its placement, a balanced
+clock tree and hold repair after it (r12, r14, r16), and its global route
+stage now ends (r18, 739 overflows), but its detailed route left 12,165
+violations after three rounds and was stopped, so the top is not routed.
+Nothing is signed off.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -40,10 +44,12 @@ changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
 reason from a report, a review or a failing test, given in the commit.
 
-Function figures come from the sign-off run of r15a on commit 4003b3a (RTL of
+Function figures come from the sign-off run of r17b on commit 1cefa94 (RTL of
 5eafe85). Layout figures come from the runs named in each row: r04 on commit
 975216f, r07 on 1025ae6, r11 on f1ea8fc and 6212843, r12 on 1d56bec, r14 on
-b733f0e, r15 and r16 on the flow of 4003b3a.
+b733f0e, r15 and r16 on the flow of 4003b3a, r17b on 1cefa94, r18 on adad3d3.
+`runs/signoff.csv` holds the figures of r17b's sign-off run, written by
+`signoff run --record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,60 +57,63 @@ b733f0e, r15 and r16 on the flow of 4003b3a.
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
-| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r15a sign-off |
-| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r15a sign-off |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r17b sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r17b sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| core clock at SS, `rre_part`, global route | WNS 0 | +5.3 ps, hold +4.5 ps | r15a |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | -50.6 ps, TNS -5.6 ns on 314 endpoints (clock-gate enables); hold -3.8 ps at FF on 8 | r15a sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition (r17b sign-off); 30 of 30, 19 of 20 at the top | r17b sign-off, `signoff --only mutants` |
+| core clock at SS, `rre_part`, global route | WNS 0, with 40 ps kept for extraction | +14.7 ps, hold +7.4 ps (12 ps kept) | r17b |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +4.4 ps; hold +9.2 ps at FF (-15.5 ps before the ECO round) | r17b sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, after the tree and hold repair | WNS 0 | -156.1 ps, TNS -121.7 ns (setup repair skipped); hold -29.5 ps at the partitions' memory pins | r16c |
-| partition clock latency at SS | 200 ps inside a partition | 217 to 315 ps from the port, routed | r15a |
+| core clock at SS, `rre_top`, global route | WNS 0 | -416.9 ps, TNS -572.6 ns; hold -204.4 ps at FF (neither repaired there) | r18 |
+| partition clock latency at SS | 200 ps inside a partition | 240 to 351 ps from the port, routed | r17b |
 | top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 551 to 603 ps (52 ps), insertion 603 ps | r14c |
-| port registers against their level's mean (R11) | 30 ps | top -29.9 to +20.0 ps at SS (r14c); partition 25.2 ps (r11 sign-off) | r14c, r11 |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r15a sign-off |
+| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -29.9 to +20.0 ps at SS (r14c); partition 31.2 ps (r17b sign-off) | r14c, r17b |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r17b sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 56,332 (52,145 without buffers) | r06 |
-| utilization, own script | 53% | partition 59% routed (r15a), top 45.1% placed (r12) | r15a, r12 |
-| top global route overflow (R9) | 0 | 434 after the tree and hold repair, before repair at global route | r16c |
-| partition global route overflow | 0 | 0 | r15a |
-| `signoff run`, `rre_part` | SIGNOFF PASS | OPEN: 25 passed; ir, slack and record open | r15a sign-off |
-| static IR drop, `rre_part` | 0.75% | 1.15% on VDD, 1.12% on VSS, at the header SRAM | r15a sign-off |
-| partition detailed route | 0 violations | 0 | r15a |
-| partition DRC and LVS | clean | clean (DRC on 51 of 252 windows, as the command draws them) | r15a sign-off |
-| slew at SS, `rre_part` | at most 320 ps | no pin over | r15a sign-off |
-| SLVT share | at most 28% of cells | partition 7.7% routed | r15a own checks |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r15a own checks |
+| utilization, own script | 53% | partition 59% routed (r17b), top 45.1% placed (r12) | r17b, r12 |
+| top global route overflow (R9) | 0 | 739 after repair_design at global route (457 before it) | r18 |
+| top detailed route | 0 violations | 12,165 after round 2, stopped in round 3 | r18 |
+| partition global route overflow | 0 | 0 | r17b |
+| `signoff run`, `rre_part` | SIGNOFF PASS | FAIL: 26 passed; electrical failed (slew) | r17b sign-off |
+| static IR drop, `rre_part` | 0.75% | 0.56% on VDD, 0.51% on VSS (1.15% at the header SRAM in r15a) | r17b sign-off |
+| partition detailed route | 0 violations | 0, and 0 after the ECO round | r17b |
+| partition DRC and LVS | clean | clean (258 rules) | r17b sign-off |
+| slew at SS, `rre_part` | at most 320 ps | 6 pins over, worst 330 ps (`_43188_/B`); 4 at TT and FF | r17b sign-off |
+| power, `rre_part` at TT, workload | reported | 44.55 mW (26.3 mW in the SRAMs) | r17b sign-off |
+| SLVT share | at most 28% of cells | partition 7.8% routed | r17b own checks |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r17b own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The routed partition misses setup by 50.6 ps at SS (314 endpoints, TNS
-  -5.6 ns), all on clock-gate enables whose long wires to the gate clones the
-  global route underestimated, and hold by 3.8 ps at FF on 8 endpoints. An
-  ECO round on the routed database (repair on the extracted wires, then an
-  incremental route) was tried and did not run: inside an incremental route
-  the resizer could not build trees from the global routes of the routed
-  database (RSZ-0074, also after a fresh global route), and outside one the
-  first resize crashed in the router's callback (`addDirtyNet`).
-  Delaying every gate with less than 60 ps of enable slack at global route
-  (r15b) did not help: WNS -49.5 ps, hold -25.3 ps.
-- The partition's static IR drop is 1.15% against 0.75% (r15a), worst at the
-  header SRAM, with the grid fed over its M6 straps. The flow's M5 straps are
-  0.216 um wide since commit de59b68 (0.12 before), which took OpenROAD's own
-  estimate on the placed partition from 3.57% to 2.72% (r15c). r15c's
-  detailed route was killed by the machine's memory limit while CI ran beside
-  it, so the wider straps have no sign-off figure yet.
-- The partition's insertion delay is 217 to 315 ps from its pin at SS, over
-  the plan's 200 ps.
-- The top is not routed. After the tree, hold repair and global route (r16c)
-  434 overflows are left, and the incremental route after the repair at
-  global route ran 90 minutes on one thread without finishing. Setup repair at the top is skipped: after the tree
-  it missed by 159 ps on 2,053 endpoints, clock-gate enables and SRAM inputs,
-  and `repair_timing` took about four seconds a move without improving the
-  worst one.
-- The top's tree reaches 603 ps against the 595 ps cap, and the top was
-  balanced against r11's partition view (registers 259 ps behind the pin),
-  while r15a's view puts them at 233 ps.
+- The partition's sign-off fails on slew (`rre_part:electrical`): after the
+  ECO round's second route 6 pins read over 320 ps at SS, worst 330 ps on
+  `_43188_/B`, and 4 at TT and FF with nearly the same slews, so the wires, not
+  the corner, set them. The ECO round mends setup and hold only. r17, with a
+  25% slew margin at global route, had 44 such pins; r17b has 35%.
+- The partition's routed figures come with an `eco` stage that routes the
+  whole partition a second time (45 minutes), since the router kept the old
+  wires of the untouched nets beside the new guides when only the changed
+  nets were cleared (r15e: 1.1 million violations in its first round).
+- The partition's insertion delay is 240 to 351 ps from its pin at SS
+  (r17b), over the plan's 200 ps.
+- The top is not routed (r18). Its global route stage routes, runs
+  `repair_design` (1,317 buffers) and routes everything again, since the
+  incremental route after the repair had run 90 minutes without ending
+  (r16c); it then has 739 overflows, most on M4 and M6. Its detailed route
+  left 60,906, 14,041 and 12,165 violations after rounds 0 to 2, mostly on M2
+  to M4, at about 20 minutes a round, and was stopped in round 3. On the
+  routed parasitics the top misses setup by 417 ps and hold by 204 ps; it
+  repairs neither at global route (setup repair took about four seconds a
+  move; `mend_hold` did not end its first round in 35 minutes).
+- The top still uses r15a's partition (views, LEF and GDS), whose power grid
+  its own was built against. r17b moved the partition's M6 straps, so the top
+  takes r17b's partition only from its power grid on.
+- The top's tree reaches 603 ps against the 595 ps cap on the placement
+  estimate, and the top was balanced against r11's partition view (registers
+  259 ps behind the pin), while r15a's view puts them at 233 ps. On the
+  global-route parasitics the band's registers read up to 807 ps (r18).
 - Hold at the top needs a delay cell on most rx inputs and scan hops: 5,152
   cells after the tree (r16c), leaving -29.5 ps at the partitions' memory
   pins, whose nets take no cell. An input's minimum delay of 0 counts from
@@ -135,7 +144,8 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   partition's pin arrival includes its port wire, and tie cells are exempt from
   the annotation check because OpenSTA cannot stitch a tie net across the
   hierarchy.
-- No routed figure exists for the top: hold, power, IR, DRC or LVS.
+- No routed figure exists for the top: hold, power, IR, DRC or LVS, and no
+  sign-off run of the top was made.
 
 ## Building and testing
 
@@ -151,9 +161,8 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took about 15 minutes on this machine
-(from a clean clone of de59b68, 23 of 23 steps passed in 938 s; later commits
-change documents only). Other targets:
+through a partition. A whole `make check` took about 14 minutes on this machine
+(from a clean clone of adad3d3, 23 of 23 steps passed in 830 s). Other targets:
 
 | target | does |
 |---|---|
