@@ -162,7 +162,8 @@ clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
 through a partition. A whole `make check` took about 14 minutes on this machine
-(from a clean clone of adad3d3, 23 of 23 steps passed in 830 s). Other targets:
+(from a clean clone of 12b11f2, 23 of 23 steps passed in 794 s; later commits
+change documents only). Other targets:
 
 | target | does |
 |---|---|
