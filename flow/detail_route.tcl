@@ -29,26 +29,38 @@ if {[info exists partition_master]} {
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set detail_route_iterations $::env(ROUTE_ITERATIONS)
 }
+# The marker report is written after every round as well, so that a long route can be read while it runs.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -droute_end_iter $detail_route_iterations -verbose 1
+  -droute_end_iter $detail_route_iterations -drc_report_iter_step 1 -verbose 1
+
+proc route_markers {report} {
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $markers
+}
 
 # ANTENNAS
+# Jumpers send the router through its rounds again, which on a route that a bounded pass left with
+# violations would take as long as the route itself, so antennas are then only counted.
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
-if {$antennas > 0} {
+set markers [route_markers $reports/route_drc.rpt]
+if {$antennas > 0 && $markers > 0} {
+  puts "antenna repair left out: the route has $markers violations"
+} elseif {$antennas > 0} {
   repair_antennas -jumper_only
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set antennas [check_antennas -report_file $reports/route_antennas.txt]
 }
 puts "antenna violations after detailed route: $antennas"
 
+# A route with open nets fails the stage, but its database is kept apart for reading.
 if {![design_is_routed -verbose]} {
-  error "nets are left unrouted"
+  write_db $build/route_open.odb
+  error "nets are left unrouted (database in route_open.odb)"
 }
 
 # The router's marker count is the number of violation entries in its report.
-set handle [open $reports/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "detailed route violations: $markers"
+puts "detailed route violations: [route_markers $reports/route_drc.rpt]"
 
 save_stage route.odb
