@@ -182,3 +182,145 @@ proc keep_unbuffered_ports {} {
     }
   }
 }
+
+# Pins whose slew runs over the limit at any loaded corner, as report_check_types lists them.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+)} $line -> name slack]} {
+      if {[get_pins -quiet $name] ne ""} {
+        lappend pins $name
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# For a round on extracted wires. The driver of each net with a slew over limit_ps moves up one drive
+# size in its own family and threshold. A net whose loads lie farther than split_um from its driver
+# is wire-limited, which a larger driver does not mend (r17b: a 175 um net read 330 ps behind a
+# BUFx16f), so it gets a buffer halfway between the driver and its loads instead. New nets have no
+# extracted wires, so the procedure works in one pass.
+proc mend_slew {limit_ps split_um buffer_cell} {
+  set_max_transition $limit_ps [current_design]
+  set nets {}
+  foreach pin [slew_violators] {
+    lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  }
+  set resized 0
+  set split 0
+  set index 0
+  foreach name [lsort -unique $nets] {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "slew: net $name has no driving cell pin, left"
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+    lassign [pin_location $driver] driver_x driver_y
+    set far 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$far > $split_um && [llength $loads]} {
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0}]
+      set x [clear_of_macros $x $y]
+      while {[[ord::get_db_block] findInst slew_mend_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name slew_mend_$index -net_name slew_mend_net_$index
+      puts [format "slew: net %s split at (%.1f, %.1f), loads up to %.1f um away" $name $x $y $far]
+      incr split
+      continue
+    }
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+    set next [next_drive_size $cell]
+    if {$next eq ""} {
+      puts "slew: net $name: [get_name $cell] has no larger size, left"
+      continue
+    }
+    replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$next] 0]
+    incr resized
+  }
+  puts "slew: [llength [lsort -unique $nets]] nets over $limit_ps ps, $resized drivers resized, $split nets split"
+}
+
+# An x beside the macro that covers (x, y), on its nearer side, so that legalizing stays short.
+proc clear_of_macros {x y {depth 0}} {
+  if {$depth > 4} {
+    return $x
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]
+    set x_max [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]
+    if {$x > $x_min && $x < $x_max && $y > [ord::dbu_to_microns [$box yMin]] - 1.0 && \
+        $y < [ord::dbu_to_microns [$box yMax]] + 1.0} {
+      set core [[ord::get_db_block] getCoreArea]
+      set west_ok [expr {$x_min > [ord::dbu_to_microns [$core xMin]]}]
+      set east_ok [expr {$x_max < [ord::dbu_to_microns [$core xMax]]}]
+      if {$west_ok && (!$east_ok || $x - $x_min < $x_max - $x)} {
+        return [clear_of_macros $x_min $y [expr {$depth + 1}]]
+      }
+      return [clear_of_macros $x_max $y [expr {$depth + 1}]]
+    }
+  }
+  return $x
+}
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The next larger cell of the same family and threshold, or nothing. A family's sizes share their
+# function and pins in the library (AND2x2, AND2x4, AND2x6).
+proc next_drive_size {cell} {
+  set pattern {^(.*?)(x[0-9p]+f?)_ASAP7_75t_([A-Z]+)$}
+  if {![regexp $pattern [get_name $cell] -> family size vt]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  # A size that the flow does not use is left out, unless the cell already is one (the scan flops).
+  set barred {}
+  foreach barred_pattern $::dont_use_cells {
+    if {![string match $barred_pattern [get_name $cell]]} {
+      lappend barred $barred_pattern
+    }
+  }
+  set best ""
+  set best_area 0
+  foreach other [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    if {![regexp $pattern [get_name $other] -> other_family other_size other_vt] || $other_family ne $family} {
+      continue
+    }
+    if {[lsearch -exact [lmap barred_pattern $barred {string match $barred_pattern [get_name $other]}] 1] >= 0} {
+      continue
+    }
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best [get_name $other]
+      set best_area $other_area
+    }
+  }
+  return $best
+}

@@ -55,8 +55,20 @@ if {![info exists eco_setup] || $eco_setup} {
 }
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 unset_dont_use [get_lib_cells $hold_cells]
+
+# Slew is read on the same wires. After r17b's round, sign-off read 6 pins over 320 ps at SS on three
+# long nets, which the round had left alone.
+if {[info exists eco_slew_limit]} {
+  mend_slew $eco_slew_limit $eco_slew_split $eco_slew_buffer
+}
 repair_timing -hold -hold_margin $eco_hold -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells $hold_cells]
+
+# Slew is read on the same wires. After r17b's round, sign-off read 6 pins over 320 ps at SS on three
+# long nets, which the round had left alone.
+if {[info exists eco_slew_limit]} {
+  mend_slew $eco_slew_limit $eco_slew_split $eco_slew_buffer
+}
 
 # Cells that the round left alone stay where they are while the new and resized ones legalize.
 set unchanged {}

@@ -95,6 +95,11 @@ set detail_route_iterations 64
 set eco_round 1
 # Sign-off read hold at -1.8 ps on input-port paths where the round had left +5.0 ps (r17).
 set eco_hold_margin 12.0                   ;# ps
+# Slew in the round: a limit 30 ps under the library's 320, and a buffer halfway along a net whose
+# loads lie farther than the split length from its driver (r17b: 175 and 122 um nets over 320 ps).
+set eco_slew_limit 290.0                   ;# ps
+set eco_slew_split 60.0                    ;# um
+set eco_slew_buffer BUFx12f_ASAP7_75t_R
 
 # FILL
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).
