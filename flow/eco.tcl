@@ -53,19 +53,16 @@ if {![info exists eco_setup] || $eco_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -skip_buffering \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 }
-set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-unset_dont_use [get_lib_cells $hold_cells]
-
-# Slew is read on the same wires. After r17b's round, sign-off read 6 pins over 320 ps at SS on three
-# long nets, which the round had left alone.
+# Slew is read on the same wires, before the hold repair and again after its buffers. After r17b's
+# round, sign-off read 6 pins over 320 ps at SS on three long nets, which the round had left alone.
 if {[info exists eco_slew_limit]} {
   mend_slew $eco_slew_limit $eco_slew_split $eco_slew_buffer
 }
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells $hold_cells]
 
-# Slew is read on the same wires. After r17b's round, sign-off read 6 pins over 320 ps at SS on three
-# long nets, which the round had left alone.
 if {[info exists eco_slew_limit]} {
   mend_slew $eco_slew_limit $eco_slew_split $eco_slew_buffer
 }
