@@ -809,16 +809,21 @@ West to east:
 * The SRAM row along the south edge, under partitions 0 and 1, in mirrored
   pairs facing logic channels: staging banks 0 (MY) and 1 (R0) at x 12 to 90.5
   with a 12 um channel, banks 2 (MY) and 3 (R0) at 130.5 to 209 with a 12 um
-  channel, the descriptor SRAMs (MY, R0) at 213 to 270.4 with a 24 um channel.
+  channel. The descriptor SRAMs sit under partition 2, back to back 4 um apart
+  at x 290 to 327, the west one in R0 and the east one in MY, so that each
+  faces its own side of the band.
 * rx capture and decode in a 40 um gap between the staging pairs (x 90.5 to
   130.5), straight over the rx pins (south edge, x 91.9 to 129.1). The rx
   wires cannot cross an SRAM below M5, and with the pins under the SRAMs, as
-  first planned, the top's global route overflowed there. The descriptor
-  channel is twice as wide as the others because the release logic, the
-  descriptor pool's tables and the split meet there, and at 12 um it was the
-  second overflow spot.
-* Release logic and the line split in and above the descriptor channel and
-  just east of it (x 213 to 300), under the east end of partition 1.
+  first planned, the top's global route overflowed there. The descriptor pair
+  first stood at x 213 to 270 with a shared 24 um channel, where the release
+  logic, the descriptor pool's tables and the split meet; global route
+  overflowed over the west SRAM there (r05a), and after a move under
+  partition 2 with a shared channel, over the SRAMs again (r06). Back to back
+  under partition 2 the overflow over them went (r07).
+* Release logic and the line split east of staging pair 1 (x 213 to 290),
+  under the east end of partition 1, and the ordering queue around the
+  descriptor pair.
 * The response merge under partitions 2 and 3, and the tx output registers in
   the south-east corner over the tx pins (south edge, x 448 to 490).
 * A routing corridor along the band's north edge, above the SRAM row. The line
@@ -897,9 +902,11 @@ cut    place                  crossing  usable                need
 430    under partition 3      890       2,013                 44% used
 =====  =====================  ========  ====================  =================
 
-Over a 64x256 macro M6 gives 46.8 x 10.7 = 501 tracks, over a 256x64 42 x 10.7
-= 449. Where the band holds logic over its full height it gives 69.9 x 28.8 =
-2,013.
+The table is the first cut's, with the descriptor pair at x 213 to 270. Since
+r07 the pair stands at x 290 to 327, so the cut at 260 runs through logic and
+the one at 300 over the pair. Over a 64x256 macro M6 gives 46.8 x 10.7 = 501
+tracks, over a 256x64 42 x 10.7 = 449. Where the band holds logic over its full
+height it gives 69.9 x 28.8 = 2,013.
 
 The cut over staging bank 2 decides the band. There the line request bus, the
 whole line packet bus of partition 0, the staging write data going east and the
