@@ -111,11 +111,12 @@ endif
 # Each stage reads the checkpoint before it, so a run restarts from the stage whose script changed.
 FINAL_FILES := $(addprefix $(BUILD_DIR)/final.,odb def v sdc spef)
 
-.PHONY: cts grt route eco fill final gds routed-image signoff
+.PHONY: cts grt route eco vt fill final gds routed-image signoff
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+vt: $(BUILD_DIR)/vt.odb
 fill: $(BUILD_DIR)/fill.odb
 final: $(FINAL_FILES)
 gds: $(BUILD_DIR)/final.gds
@@ -140,7 +141,11 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb flow/detail_route.tcl
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl
 	$(call run_stage,eco,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
 
-$(BUILD_DIR)/fill.odb: $(BUILD_DIR)/eco.odb flow/fill.tcl
+# Faster thresholds where the second route left setup short; the wires stay as they are.
+$(BUILD_DIR)/vt.odb: $(BUILD_DIR)/eco.odb flow/vt_swap.tcl
+	$(call run_stage,vt_swap,$(OPENROAD) flow/vt_swap.tcl)
+
+$(BUILD_DIR)/fill.odb: $(BUILD_DIR)/vt.odb flow/fill.tcl
 	$(call run_stage,fill,$(OPENROAD) flow/fill.tcl)
 
 $(FINAL_FILES) &: $(BUILD_DIR)/fill.odb flow/final.tcl

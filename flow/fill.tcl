@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_libraries
-read_db $build/eco.odb
+read_db $build/vt.odb
 
 # FILLER CELLS
 # Plain fillers only: decap cells placed after routing can come too close to the wires.
