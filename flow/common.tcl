@@ -324,3 +324,34 @@ proc next_drive_size {cell} {
   }
   return $best
 }
+
+# r11's abstract blocks the partition's layers from the core's edge inward, but later layouts reach
+# into the core margin (r15), so the top keeps its wires out of the margin along each partition's
+# west and east edges, on M1 to M6. A blockage that is already in the database is not added again.
+proc block_partition_edges {} {
+  if {![info exists ::partition_master]} {
+    return
+  }
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set existing [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  set strip [ord::microns_to_dbu $::partition_edge_strip]
+  set added 0
+  foreach inst [instances_of $::partition_master] {
+    set box [$inst getBBox]
+    foreach index {1 2 3 4 5 6} {
+      set layer [$tech findLayer M$index]
+      foreach {x_min x_max} [list [$box xMin] [expr {[$box xMin] + $strip}] [expr {[$box xMax] - $strip}] [$box xMax]] {
+        if {![dict exists $existing [list M$index $x_min [$box yMin] $x_max [$box yMax]]]} {
+          odb::dbObstruction_create $block $layer $x_min [$box yMin] $x_max [$box yMax]
+          incr added
+        }
+      }
+    }
+  }
+  puts "partition edges: $added blockages added"
+}

@@ -6,22 +6,9 @@ set reports $build/reports
 file mkdir $reports
 
 # PARTITION EDGES
-# r11's abstract blocks the partition's layers from the core's edge inward, but later layouts reach
-# into the core margin (r15), so the top keeps its wires out of the margin along each partition's
-# west and east edges.
-if {[info exists partition_master]} {
-  set tech [[ord::get_db] getTech]
-  set block [ord::get_db_block]
-  set strip [ord::microns_to_dbu $partition_edge_strip]
-  foreach inst [instances_of $partition_master] {
-    set box [$inst getBBox]
-    foreach index {1 2 3 4 5 6} {
-      set layer [$tech findLayer M$index]
-      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
-      odb::dbObstruction_create $block $layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-}
+# The global route stage blocks the partitions' west and east core margins (block_partition_edges);
+# a database routed globally before that gets the blockages here.
+block_partition_edges
 
 # ROUTE
 # The last few violations held the router in its stubborn-tile rounds for hours (r08, r10), so a

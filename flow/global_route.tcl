@@ -15,6 +15,9 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 set reports $build/reports
 file mkdir $reports
+# Before the first route, so that the guides go round the partitions' edge margins: r20's detailed
+# route, which alone knew of them, left 392 of its 406 violations beside them at two channel mouths.
+block_partition_edges
 
 # CLOCK RULES
 # The tree builder gives the root net of every tree a double-spacing rule. The roots of the issue
