@@ -44,7 +44,7 @@ set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -verbose
 
 # Every swapped cell must keep its outline, or the route would no longer fit it.
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
       error "$name changed outline: [$old getName] to [$new getName]"
     }
-    incr swapped
+    lappend swaps $name [$new getName]
   }
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
@@ -64,10 +64,35 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 
 utl::teeFileAppendBegin $reports/vt_timing.txt
-puts "after the swap of $swapped cells"
+puts "after the swap of [expr {[llength $swaps] / 2}] cells"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 utl::teeFileEnd
 
-save_stage vt.odb
+# In the incremental route the global router drops the detailed wires of every net on a swapped
+# cell (r19b: 27 nets open in sign-off's LVS). So the swaps go onto a fresh copy of the routed
+# database, which no router watches, and that copy is saved with its wires whole.
+proc nets_without_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set session_unwired [nets_without_wires $block]
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $build/eco.odb
+set fresh_block [[$fresh getChip] getBlock]
+set unwired [nets_without_wires $fresh_block]
+foreach {name master} $swaps {
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+}
+if {[nets_without_wires $fresh_block] != $unwired} {
+  error "nets lost their wires in the swap"
+}
+puts "threshold swap: [expr {[llength $swaps] / 2}] cells; nets without wires: $unwired in the routed database\
+  before and after, $session_unwired in the session's own copy after the incremental route"
+odb::write_db $fresh $build/vt.odb

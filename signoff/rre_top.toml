@@ -2,14 +2,15 @@ include = "signoff/rre_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# The partition's views; an early run can point this at a scratch build.
+# make signoff passes its build folder; the partition's views can point at a scratch build.
 [vars]
+build = "build/rre_top"
 partition_views = "build/rre_part"
 
 [files]
-synth = "build/rre_top/synth.v"
-odb = "build/rre_top/final.odb"
-gds = "build/rre_top/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
