@@ -23,7 +23,8 @@ proc add_clock_buffer {name master location input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  # The net is named apart from the buffer, since a shared name confuses the SPEF reader (r20).
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -4,6 +4,28 @@ global_connect
 set reports $build/reports
 file mkdir $reports
 
+# NET NAMES
+# A net named as an instance (the top's tree buffers, built by add_clock_buffer up to 310847c) makes
+# OpenSTA's SPEF reader take the net's nodes for pins of the instance (Warning 1652), and leaves the
+# net only partly annotated: r20's flat timing found 732 such drivers. Such nets get a suffix.
+set instance_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    set new ${name}_net
+    while {[[ord::get_db_block] findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # HAND-OFF FILES
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage final.odb
