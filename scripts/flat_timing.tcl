@@ -186,8 +186,56 @@ puts "derates: cells and nets 0.95 early and 1.05 late, SRAMs ([join $sram_maste
 
 # The resets have a set_max_delay and no input delay, so that check is left out.
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
+
+# In functional mode the SDC holds scan_en low and false-paths the scan inputs, so the first flop of
+# each chain has no timed path into its SI pin (the shift-mode SDC times it). Such an endpoint is let
+# through when its pin is SI and every startpoint of its fan-in is a scan_in port; every other
+# unconstrained endpoint fails the check.
+proc is_chain_head {pin} {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    return 0
+  }
+  set starts [all_fanin -to $pin -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {![string match {scan_in*} [get_full_name $start]] || [get_ports -quiet [get_full_name $start]] eq ""} {
+      return 0
+    }
+  }
+  return 1
+}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_report [string trim [sta::redirect_string_end]]
+if {$unconstrained_report ne ""} {
+  set lines [split $unconstrained_report \n]
+  if {![regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} [lindex $lines 0]]} {
+    fail "check_setup gave an unparsed line: [lindex $lines 0]"
+  }
+  set heads 0
+  set others {}
+  foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [is_chain_head $pin]} {
+      incr heads
+    } else {
+      lappend others $line
+    }
+  }
+  puts "unconstrained chain heads, fed only by false-pathed scan inputs: $heads"
+  if {[llength $others]} {
+    set setup_report [string trim [join [concat [list $setup_report] \
+      [list "Warning: There are [llength $others] unconstrained endpoints."] $others] \n]]
+  }
+}
 if {$setup_report ne ""} {
   puts [join [lrange [split $setup_report \n] 0 40] \n]
   fail "check_setup is not clean: [lindex [split $setup_report \n] 0]"
