@@ -197,7 +197,7 @@ proc is_chain_head {pin} {
   if {[get_property $pin lib_pin_name] ne "SI"} {
     return 0
   }
-  set starts [all_fanin -to $pin -startpoints_only -flat]
+  set starts [get_fanin -to $pin -startpoints_only -flat]
   if {![llength $starts]} {
     return 0
   }
