@@ -79,8 +79,8 @@ reason = "asynchronous reset pins, each released through an rre_rst_sync pair"
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in*"]
-to = ["u_part*.scan_in*"]
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "chains 0 to 15 enter the partitions straight from the top's scan inputs; functional mode holds scan_en low, so each partition's first scan flop takes D and no register reads the input, which the SDC false-paths there; shift mode times the path against clk"
 
