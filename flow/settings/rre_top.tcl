@@ -6,7 +6,9 @@ set clock_gate_min_flops 4
 
 # FLOORPLAN
 set die_width 496.84
-set die_height 279.74
+# r18's global route overflowed 739 times, most in the logic cuts under partitions 1 and 2 (x 250 to
+# 300, y 35 to 77), and its detailed route did not converge: 32 rows (8.64 um) more for the band.
+set die_height 288.38
 set core_margin 1.08
 set min_row_width 5.0
 set macro_halo 1.0
@@ -74,8 +76,8 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_trunk_x 3.0                      ;# um, the trunk's west leg
-set clock_trunk_y 68.3                     ;# um, along the corridor
-set clock_tap_y 74.3                       ;# um, partition taps below their clk pins
+set clock_trunk_y 76.94                    ;# um, along the corridor
+set clock_tap_y 82.94                      ;# um, partition taps below their clk pins
 set partition_latency_ps view              ;# from rre_part_slow.lib, or a figure in ps
 set clock_delay_step_ps 18.0               ;# first guess for one delay buffer
 set clock_balance_rounds 3
