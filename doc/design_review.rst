@@ -119,15 +119,17 @@ figures.
        the macro, which the first cut's 53 um band cannot carry.
      - SRAMs under the western partitions, line packet pins at each
        partition's east end, and the band height taken from the cut table,
-       then raised to 76.32 um from the measured overflow (r05). The
-       partition's shape (114.21 x 201.42 um at the first synthesis) is
-       chosen so that the die (496.84 x 279.74 um) stays near 1.8:1.
+       then raised to 76.32 um from the measured overflow (r05) and to
+       84.96 um from the routed top (r21). The partition's shape
+       (114.21 x 201.42 um at the first synthesis) is chosen so that the die
+       (496.84 x 288.38 um, 1.72:1) stays near 1.8:1.
      - top placement runs r05 to r07 and r09 (global route overflow under
-       the band's cuts); the cut table in the plan
-     - open: 117 overflows at placement with the corridor keep-outs (r12),
-       434 after the tree and hold repair (r16c), 739 after repair_design at
-       global route, most on M4 and M6 (r18); the top's detailed route left
-       12,165 violations after three rounds and was stopped (r18)
+       the band's cuts); the cut table in the plan; the routed tops r18, r20
+       and r21
+     - open: on the 76.32 um band, 739 overflows after repair_design at
+       global route (r18) and 406 router violations after six rounds (r20);
+       on the 84.96 um band, 155 overflows, all beside the west descriptor
+       SRAM, and 11 router violations after six rounds (r21)
    * - R10
      - serious
      - Top utilization: the first plan declared a miss in advance at a figure

@@ -781,18 +781,19 @@ The partitions sit in a row along the north edge, each under its memory port,
 with 10 um channels and 5 um side margins. The width is
 5 + 4 x 114.21 + 3 x 10 + 5 = 496.84 um. The partitions sit 2 um below the north
 edge, enough for the ``memN`` pins to face the partition pins directly. The
-south band below them is 76.32 um high, which the track budget below sets. The
-die is therefore 496.84 x 279.74 um, an aspect ratio of 1.78. We chose the
+south band below them is 84.96 um high, which the track budget below sets and
+the top's first routes raised (r21). The die is therefore 496.84 x 288.38 um, an
+aspect ratio of 1.72. We chose the
 partition's shape for this: a square partition of the same area would give a
 die of 1.6:1.
 
-Partition origins are (5, 76.32), (129.21, 76.32), (253.42, 76.32) and
-(377.63, 76.32). A partition has a 1 um halo, so top cells sit in the band up to
-y = 75.32, in the channels and in the side margins.
+Partition origins are (5, 84.96), (129.21, 84.96), (253.42, 84.96) and
+(377.63, 84.96). A partition has a 1 um halo, so top cells sit in the band up to
+y = 83.96, in the channels and in the side margins.
 
-Top utilization: the core (1.08 um margin) is 494.68 x 277.58 = 137,313 um2,
+Top utilization: the core (1.08 um margin) is 494.68 x 286.22 = 141,587 um2,
 and the partitions with halos take 4 x 116.21 x 203.42 = 94,560 um2, which
-leaves 42,753 um2 placeable. The top's own cells after the scan swap and its
+leaves 47,027 um2 placeable (42,753 um2 on the 279.74 um die of r05 to r20). The top's own cells after the scan swap and its
 SRAMs come to 12,700 + 7,629 = 20,330 um2, or 50% at the first pass, before the
 merge cut. The estimate gave 27.4%. The band's height is set by its SRAM row and
 its routing corridor, not by its logic, so the larger top fits the outline as
@@ -917,8 +918,13 @@ read data of pair 0 going east all cross, 1,348 wires. M6 over the SRAM carries
 of the placed top then overflowed at this cut and over the rx gap beside it, by
 about 70 tracks a column (run r05), because the cells placed in the corridor
 use part of its M2 and M4 for their own pins. We added 4.32 um (16 rows, about
-160 tracks) to the band, which is 76.32 um. The band's logic cuts stay below 70%
-of their tracks.
+160 tracks) to the band, which was 76.32 um. The band's logic cuts stay below 70%
+of their tracks by this table. On that band the routed top overflowed 739 times
+at global route after its repair buffers, most in the logic cuts at x 250 to
+300 um, and its detailed route left 12,165 violations after three rounds
+(r18). 32 more rows (8.64 um, about 250 tracks a cut) make the band 84.96 um:
+global route then left 155 overflows, all at x 275 to 300 um beside the
+descriptor pair (r21).
 
 The 512 staging wires between the two pair channels cannot be avoided: both
 pairs are written from one rx capture register and read into one split
@@ -1075,9 +1081,10 @@ Grids:
 
 The top is fed at the chip's bump sites on M9, on a 50 um grid with the columns
 alternating VDD and VSS (x = 25 + 50 i um, VDD for even i, y = 25 + 50 j um),
-never along every strap. On the 496.84 x 279.74 um die that is 10 columns
+never along every strap. On the 496.84 x 288.38 um die that is 10 columns
 (x = 25 to 475 um) of 5 sites (y = 25 to 225 um), 25 for VDD and 25 for VSS. The
-row at y = 275 um is left out, since its pads would overhang the north edge.
+row at y = 275 um is left out: its pads overhung the north edge of the first,
+279.74 um die, and the sites were kept when the band grew.
 
 The static IR limit of 2.5% per rail is shared out, since the drops of the two
 levels add: 0.75% to a partition and 1.75% to the top. Sign-off judges IR at the

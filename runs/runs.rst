@@ -31,4 +31,10 @@ r16c  rre_top   global route         -423.0    -757,235    -199   434 (GR)      
 r17   rre_part  detailed route       +2.6      0           +5.0   0 (GR)        0    own header grid, GR margins, ECO round; sign-off FAIL (header cut off)
 r17b  rre_part  detailed route       +1.0      0           +9.2   0 (GR)        0    header on a core M6 pair; sign-off in the README
 r18   rre_top   detailed route       -416.9    -572,559    -204   739 (GR)      12k  figures at GR; route stopped in round 3
+r19   rre_part  detailed route       -0.8      -1.0        +7.8   0 (GR)        0    slew repair in the ECO round; sign-off stopped, setup -0.78 ps
+r19b  rre_part  threshold swap       +8.4      0           +7.8                  0    swap in an incremental route opened 27 nets; LVS failed
+r19c  rre_part  threshold swap       +8.4      0           +7.8   0 (GR)        0    swap on a fresh copy; SIGNOFF PASS, 27 checks
+r20   rre_top   detailed route       -407.2    -651,171    -136   739 (GR)      406  r18's global route, six rounds; r15a's partition
+r20b  rre_top   final                -407.2    -651,171    -136   739 (GR)      406  nets renamed apart from instances; sign-off FAIL
+r21   rre_top   detailed route       -335.0    -445,337    -73    155 (GR)      11   band 8.64 um taller; r19c's partition
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

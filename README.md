@@ -14,7 +14,7 @@ top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 
 ![rre_part routed and filled (run r17b)](doc/images/rre_part_routed.png)
 
-![rre_top after detailed placement (run r12)](doc/images/rre_top_placed.png)
+![rre_top routed and filled (run r21), partitions as their abstracts](doc/images/rre_top_routed.png)
 
 The specification is `doc/plan.rst` (block plan, floorplan and clocking) and
 `doc/interface.rst` (ports and registers, the document to verify from). The
@@ -23,17 +23,17 @@ the records of runs that decided something.
 
 ## Status
 
-The first full pass (clock trees, routing, GDS and sign-off at both levels) is
-under way. The partition is routed with no violation left, repaired once more
-on its extracted wires and routed again (the `eco` stage), streamed to GDS
-with its views written (r17b). Its full sign-off run fails one check: 6 pins
-are over the 320 ps slew limit at SS (worst 330 ps). The other 26 checks pass,
-among them setup (+4.4 ps at SS), hold (+9.2 ps at FF), the static drop
-(0.56%), DRC, LVS, gatesim and mutants. The top has its placement, a balanced
-clock tree and hold repair after it (r12, r14, r16), and its global route
-stage now ends (r18, 739 overflows), but its detailed route left 12,165
-violations after three rounds and was stopped, so the top is not routed.
-Nothing is signed off.
+The first full pass (clock trees, routing, GDS and sign-off at both levels) has
+reached GDS at both levels. The partition is signed off: its full sign-off run
+gives SIGNOFF PASS with all 27 checks (r19c). After the detailed route, an ECO
+round repairs setup, hold and slew on the extracted wires and routes the
+partition again. A threshold swap on the routed wires then adds 8 ps of setup.
+The top has a routed database, GDS and a full sign-off run (r20b). Its route
+was bounded to six rounds and left 406 violations. The run fails on timing
+(setup -437 ps, hold -230 ps), slew, LVS (20 shorts where the violations lie)
+and other checks listed below, so the top is not signed off. A second top,
+with an 8.64 um taller band and the signed-off partition, is being routed
+(r21); its global route has 155 overflows against r18's 739.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -44,12 +44,15 @@ changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
 reason from a report, a review or a failing test, given in the commit.
 
-Function figures come from the sign-off run of r17b on commit 1cefa94 (RTL of
+Function figures come from the sign-off run of r19c on commit 310847c (RTL of
 5eafe85). Layout figures come from the runs named in each row: r04 on commit
 975216f, r07 on 1025ae6, r11 on f1ea8fc and 6212843, r12 on 1d56bec, r14 on
-b733f0e, r15 and r16 on the flow of 4003b3a, r17b on 1cefa94, r18 on adad3d3.
-`runs/signoff.csv` holds the figures of r17b's sign-off run, written by
-`signoff run --record`.
+b733f0e, r15 and r16 on the flow of 4003b3a, r17b on 1cefa94, r18 on adad3d3,
+r19c on 310847c, r20 on df99da5 (route) and a8ca44e (final stage, as r20b),
+r21 on 5855f48 (through global route) and 84d9478 (the same flow with the
+later commits of main; route onward). `runs/signoff.csv` holds the figures of
+r19c's sign-off run for `rre_part` and of the top's sign-off run named in the
+table for `rre_top`, written by `signoff run --record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,67 +60,76 @@ b733f0e, r15 and r16 on the flow of 4003b3a, r17b on 1cefa94, r18 on adad3d3.
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
-| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r17b sign-off |
-| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r17b sign-off |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r19c sign-off |
+| gate-level bench, `rre_top` | all pass | 23 of 24: `test=reset_core` on the final netlist fails an assertion in the partition's line intake | r20b sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r19c sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition (r17b sign-off); 30 of 30, 19 of 20 at the top | r17b sign-off, `signoff --only mutants` |
-| core clock at SS, `rre_part`, global route | WNS 0, with 40 ps kept for extraction | +14.7 ps, hold +7.4 ps (12 ps kept) | r17b |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +4.4 ps; hold +9.2 ps at FF (-15.5 ps before the ECO round) | r17b sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition (r19c sign-off); 30 of 30, 19 of 20 at the top | r19c sign-off, `signoff --only mutants` |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +8.4 ps; hold +7.8 ps at FF (-15.5 ps before the ECO round, -0.8 ps before the threshold swap) | r19c sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
-| core clock at SS, `rre_top`, after the tree and hold repair | WNS 0 | -156.1 ps, TNS -121.7 ns (setup repair skipped); hold -29.5 ps at the partitions' memory pins | r16c |
-| core clock at SS, `rre_top`, global route | WNS 0 | -416.9 ps, TNS -572.6 ns; hold -204.4 ps at FF (neither repaired there) | r18 |
-| partition clock latency at SS | 200 ps inside a partition | 240 to 351 ps from the port, routed | r17b |
-| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 551 to 603 ps (52 ps), insertion 603 ps | r14c |
-| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -29.9 to +20.0 ps at SS (r14c); partition 31.2 ps (r17b sign-off) | r14c, r17b |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r17b sign-off |
+| core clock at SS, `rre_top`, global route | WNS 0 | -301.2 ps, TNS -430.0 ns; hold -79.2 ps (neither repaired there) | r21 |
+| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -335.0 ps, TNS -445.3 ns; hold -72.6 ps (flow's report) | r21 |
+| flat timing across the hierarchy | WNS 0 | SS setup -436.7 ps, hold -229.7 ps; FF setup -150.4 ps, hold -193.3 ps (partitions of r15a) | r20b, `make flat-timing` |
+| partition clock latency at SS | 200 ps inside a partition | 241 to 353 ps from the port, routed | r19c |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate; up to 738 ps routed | r21 |
+| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 31.6 ps | r21, r19c sign-off |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r19c sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 56,332 (52,145 without buffers) | r06 |
-| utilization, own script | 53% | partition 59% routed (r17b), top 45.1% placed (r12) | r17b, r12 |
-| top global route overflow (R9) | 0 | 739 after repair_design at global route (457 before it) | r18 |
-| top detailed route | 0 violations | 12,165 after round 2, stopped in round 3 | r18 |
-| partition global route overflow | 0 | 0 | r17b |
-| `signoff run`, `rre_part` | SIGNOFF PASS | FAIL: 26 passed; electrical failed (slew) | r17b sign-off |
-| static IR drop, `rre_part` | 0.75% | 0.56% on VDD, 0.51% on VSS (1.15% at the header SRAM in r15a) | r17b sign-off |
-| partition detailed route | 0 violations | 0, and 0 after the ECO round | r17b |
-| partition DRC and LVS | clean | clean (258 rules) | r17b sign-off |
-| slew at SS, `rre_part` | at most 320 ps | 6 pins over, worst 330 ps (`_43188_/B`); 4 at TT and FF | r17b sign-off |
-| power, `rre_part` at TT, workload | reported | 44.55 mW (26.3 mW in the SRAMs) | r17b sign-off |
-| SLVT share | at most 28% of cells | partition 7.8% routed | r17b own checks |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes, on the routed partition too (8,577 flops) | CI, r17b own checks |
+| utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
+| top global route overflow (R9) | 0 | 155 after repair_design (148 before it), all beside the west descriptor SRAM; r18: 739 | r21 |
+| top detailed route | 0 violations | 11 after six rounds (r20: 406) | r21 |
+| partition global route overflow | 0 | 0 | r17b (r19c's route) |
+| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks | r19c sign-off |
+| `signoff run`, `rre_top` | SIGNOFF PASS | FAIL (see the open items) | r20b sign-off |
+| static IR drop, `rre_part` | 0.75% | 0.56% on VDD, 0.51% on VSS | r19c sign-off |
+| partition detailed route | 0 violations | 0, and 0 after the ECO round | r19c |
+| partition DRC and LVS | clean | clean | r19c sign-off |
+| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 291 ps | r19c sign-off |
+| slew at SS, `rre_top` | at most 320 ps | 281 pins over, worst 611 ps | r20b sign-off |
+| power, `rre_part` at TT, workload | reported | 44.56 mW | r19c sign-off |
+| SLVT share | at most 28% of cells | partition 7.8% routed; flat 9.1% of 243,616 cells (top 12.5%) | r19c own checks, r20b `make vt-share` |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) | CI, r19c own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The partition's sign-off fails on slew (`rre_part:electrical`): after the
-  ECO round's second route 6 pins read over 320 ps at SS, worst 330 ps on
-  `_43188_/B`, and 4 at TT and FF with nearly the same slews, so the wires, not
-  the corner, set them. The ECO round mends setup and hold only. r17, with a
-  25% slew margin at global route, had 44 such pins; r17b has 35%.
-- The partition's routed figures come with an `eco` stage that routes the
-  whole partition a second time (45 minutes), since the router kept the old
-  wires of the untouched nets beside the new guides when only the changed
-  nets were cleared (r15e: 1.1 million violations in its first round).
-- The partition's insertion delay is 240 to 351 ps from its pin at SS
-  (r17b), over the plan's 200 ps.
-- The top is not routed (r18). Its global route stage routes, runs
-  `repair_design` (1,317 buffers) and routes everything again, since the
-  incremental route after the repair had run 90 minutes without ending
-  (r16c); it then has 739 overflows, most on M4 and M6. Its detailed route
-  left 60,906, 14,041 and 12,165 violations after rounds 0 to 2, mostly on M2
-  to M4, at about 20 minutes a round, and was stopped in round 3. On the
-  routed parasitics the top misses setup by 417 ps and hold by 204 ps; it
-  repairs neither at global route (setup repair took about four seconds a
-  move; `mend_hold` did not end its first round in 35 minutes).
-- The top still uses r15a's partition (views, LEF and GDS), whose power grid
-  its own was built against. r17b moved the partition's M6 straps, so the top
-  takes r17b's partition only from its power grid on.
-- The top's tree reaches 603 ps against the 595 ps cap on the placement
-  estimate, and the top was balanced against r11's partition view (registers
-  259 ps behind the pin), while r15a's view puts them at 233 ps. On the
-  global-route parasitics the band's registers read up to 807 ps (r18).
-- Hold at the top needs a delay cell on most rx inputs and scan hops: 5,152
-  cells after the tree (r16c), leaving -29.5 ps at the partitions' memory
-  pins, whose nets take no cell. An input's minimum delay of 0 counts from
-  the mean clock, and the capture clock is taken late (derate 1.05).
+- The top is routed, but not clean: r21's six-round route left 11 violations
+  at three spots beside the west descriptor SRAM (x 290 to 300 um), a short on
+  M3 and M4 at its pin edge and end-of-line spacing on M2. No ECO on the
+  routed top has mended them yet. r20, on the lower band, left 406, and its
+  sign-off's LVS found 20 shorts there.
+- Top timing is far from closed. On r21's extracted wires setup misses by
+  335 ps at SS and hold by 73 ps. In r20b's sign-off run, setup missed by
+  437 ps (3,693 endpoints), hold by 230 ps on the ordering queue's scan hops,
+  and output hold by up to 56 ps at FF on memory ports that pass straight
+  from a partition to the top's pins. The band's long paths and the staging
+  SRAM inputs set the setup miss. The top repairs neither setup nor hold after
+  its tree on routed wires: setup repair took about four seconds a move, and
+  there is no ECO round at the top yet.
+- Slew at the top: 281 pins over 320 ps at SS, worst 611 ps, and one pin over
+  its capacitance limit (r20b). The top has no slew repair after global route.
+- The band's clock: its registers read 546 to 603 ps at SS on the placement
+  estimate and up to 738 ps routed (r21), against the 595 ps cap, so the
+  tree needs balancing on routed clock wires.
+- The top's gate-level bench fails one item: `test=reset_core` on the final
+  netlist (seeds 1, 3 and all-ones) fires the partition's assertion that no
+  first beat arrives while a line is open. The synthesized netlist passes it,
+  and so do both netlists at the partition. The cause is not found. One
+  candidate, not yet tested, is a race in the zero-delay run between the
+  top's tree and the delay buffers ahead of each partition's clock pin.
+- r20b's `macros` check found the r15a partition's LEF different from its
+  layout in the threshold-implant obstructions (12 differences); r21, with
+  r19c's partition, is the run that decides it.
+- r20b's `rtl` check ended in an error: Yosys was killed for memory while
+  reading the top's RTL beside the other runs, so the top's RTL against its
+  final netlist has not been compared.
+- r20b's `crossings` check found the 16 scan inputs into the partitions
+  unlisted; they are now listed as a functional-mode crossing (commit
+  c24a2e6), whose run passes.
+- The partition's insertion delay is 241 to 353 ps from its pin at SS
+  (r19c), over the plan's 200 ps.
+- Hold at the top needs a delay cell on most rx inputs and scan hops: 3,730
+  delay cells and 829 buffers after the tree (r21).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
 - One mutant survivor, `rtl/rre_ord_q.sv:644` (the staging link written every
@@ -134,18 +146,21 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   top's gate-level run a scan shift will scramble the APB side, which the
   shift phase of `reset_core` does not reset yet.
 - The scan shift simulation of the whole top (20 chains, 52,990 flops) passed
-  once and takes about an hour, so CI runs the partition's only. The stitch
-  ends no chain on a synchronizer's first stage, but a flop fed straight from
-  an input port of another clock would not be seen.
-- The flat checks across the hierarchy (`make flat-timing`, `make
-  clock-hierarchy`) have run only on their cases and, as a dry run, on placed
-  netlists; they need both levels' final netlists and SPEF. Their own weak
-  points: port registers are found by a walk through wires and gates, the
-  partition's pin arrival includes its port wire, and tie cells are exempt from
-  the annotation check because OpenSTA cannot stitch a tie net across the
-  hierarchy.
-- No routed figure exists for the top: hold, power, IR, DRC or LVS, and no
-  sign-off run of the top was made.
+  once on the stitched netlist and takes about an hour, so CI runs the
+  partition's only, and it has not run on a routed top. The stitch ends no
+  chain on a synchronizer's first stage, but a flop fed straight from an input
+  port of another clock would not be seen.
+- The flat checks: flat timing runs on real data (r20b, with r15a's
+  partition) and fails on the top's timing, as above. It lets through the 20
+  chains' first SI pins, which the functional SDC leaves untimed, and only
+  those. Its own weak points: port registers are found by a walk through
+  wires and gates, the partition's pin arrival includes its port wire, and tie
+  cells are exempt from the annotation check because OpenSTA cannot stitch a
+  tie net across the hierarchy.
+- The slew repair in the partition's ECO round works in one pass, since the
+  nets it makes are extracted only after the next route, and the threshold
+  swap assumes that the flavours' GDS cells match their LEF pins, which the
+  sign-off's LVS checks.
 
 ## Building and testing
 
@@ -172,7 +187,7 @@ change documents only). Other targets:
 | `make signoff LEVEL=rre_top` | the same for the top, whose own checks add flat timing and the clock across the hierarchy |
 | `make abstract LEVEL=rre_part` | LEF and one Liberty view a corner of the routed partition, each in its own session |
 | `make place LEVEL=rre_top` | the top, with the partition as a hardened macro (needs the partition's views) |
-| `make cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | one back-end stage each, for either level; `eco` repairs on the extracted wires and routes again (partition only; the top passes its routed database on) |
+| `make cts`, `grt`, `route`, `eco`, `vt`, `fill`, `final`, `gds` | one back-end stage each, for either level; `eco` repairs setup, hold and slew on the extracted wires and routes again, and `vt` swaps thresholds on the routed wires (partition only; the top passes its routed database on) |
 | `make scan-shift LEVEL=...`, `four-state`, `reset-tree` | the own checks; each has a `-cases` target with its failing inputs |
 | `make flat-timing`, `clock-hierarchy`, `vt-share` | flat timing and the clock tree across the hierarchy, one STA session a corner, and the SLVT share; each has a `-cases` target |
 | `make model` | the Murphi models (needs `rumur`) |
