@@ -355,3 +355,46 @@ proc block_partition_edges {} {
   }
   puts "partition edges: $added blockages added"
 }
+
+# Output ports that share one net are joined inside the hardened partition, and so short the nets
+# that the top gives them (r21's top LVS: lrsp_hdr[26:29] and mem_req_data[319] on one TIELO). Once
+# remove_buffers has run, each tied output port after the first on a net gets its own tie cell of
+# the same kind. A net that reaches several output ports from anything but a tie cell is an error.
+proc split_port_ties {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    set outputs {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getName]
+      }
+    }
+    if {[llength $outputs] < 2} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      error "net [$net getName] reaches [llength $outputs] output ports and no tie cell drives it"
+    }
+    set master [[$driver getInst] getMaster]
+    set output_pin [[$driver getMTerm] getName]
+    foreach name [lrange [lsort -dictionary $outputs] 1 end] {
+      set bterm [$block findBTerm $name]
+      set base [regsub -all {[^A-Za-z0-9_]} $name _]
+      set tie_net [odb::dbNet_create $block ${base}_tie]
+      set tie [odb::dbInst_create $block $master ${base}_tie_cell]
+      $bterm disconnect
+      $bterm connect $tie_net
+      [$tie findITerm $output_pin] connect $tie_net
+      incr added
+    }
+  }
+  puts "port ties: $added tie cells added"
+  return $added
+}

@@ -21,6 +21,7 @@ buffer_ports
 foreach net $unbuffered_nets {
   unset_dont_touch $net
 }
+split_port_ties
 
 # CORRIDOR KEEP-OUTS
 # Soft blockages keep global placement out of the corridor above the listed staging banks, so that
