@@ -82,7 +82,29 @@ ECO round                             4 + 160 cells   3 + 430 cells   same as r1
 SLVT share                            7.8%            7.8%            7.8%
 ====================================  ==============  ==============  ==============
 
-r19c's sign-off figures are in the README and ``runs/signoff.csv``.
+r19c's sign-off run (commit 310847c, ``signoff run --record``, 5 jobs, 1,392 s),
+excerpt::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed   slew/func/SS: 0 pins over; worst u_issue.u_enc.data_reg[57]/D 0.2914 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed   setup/func/SS: 0.008426 ns, u_lreq.read_slot_reg[0]/QN to _59032__clone1/ENA
+                                               hold/func/SS: 0.027035 ns; hold/func/TT: 0.017755 ns
+    PASS  ir           2 of 2 items passed     drop/VDD 0.55743 % (at most 0.75); drop/VSS 0.506 %
+    PASS  clocks       10 of 10 items passed   port_skew/func/SS/clk 0.03156 ns (at most 0.04545)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed     the deck ran on 51 of the die's 252 windows
+    PASS  mutants      2 of 2 items passed     30 of 30 caught; control 20 of 20 caught
+    SIGNOFF PASS rre_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its own checks (``make own-checks`` on r19c's final layout)::
+
+    scan shift: PASS (4 chains, 8577 flops, 2241 shift cycles)
+    vt share: PASS (SLVT 7.8% of 46503 cells in rre_part, limit 28%)
+    four state: PASS (21 ports known after reset where the interface requires it)
+    reset tree: PASS (every load of 4 asynchronously reset bits is a flop's D on the same clock)
+
+The DRC check samples 51 of 252 windows (the tool's default draw), so DRC is
+clean on those windows; the other windows were not run.
 
 Weak points: the slew repair works in one pass, since the nets it makes have
 no extracted wires until the next route, so a split net is judged only by the
