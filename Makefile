@@ -100,6 +100,22 @@ $(PARTITION_DIR)/rre_part_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef 
 	$(call run_stage,abstract_$*,VIEW_CORNER=$* $(OPENROAD) flow/abstract.tcl)
 
 $(PARTITION_DIR)/rre_part.lef: $(PARTITION_DIR)/rre_part_slow.lib
+
+# Views from the globally routed partition, with estimated wires and the routed view's LEF, so that
+# the top can be placed and given its tree while the partition routes:
+#   make early-views; make LEVEL=rre_top PARTITION_DIR=$(EARLY_DIR) -o abstract grt
+#   make LEVEL=rre_top -o build/rre_top/grt.odb gds
+EARLY_DIR := build/rre_part_early
+.PHONY: early-views
+early-views: $(BUILD_DIR)/grt.odb flow/abstract.tcl
+	@mkdir -p $(EARLY_DIR)/reports
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(EARLY_DIR)/reports/
+	for corner in slow typical fast; do \
+	  $(MAKE) early-view-$$corner || exit 1; \
+	done
+
+early-view-%:
+	$(call run_stage,early_view_$*,VIEW_CORNER=$* VIEW_SOURCE=grt PARTITION_DIR=$(EARLY_DIR) $(OPENROAD) flow/abstract.tcl)
 else
 abstract $(PARTITION_VIEWS) &:
 	$(MAKE) LEVEL=rre_part BUILD_DIR=$(PARTITION_DIR) abstract
