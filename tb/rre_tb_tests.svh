@@ -685,8 +685,9 @@
 
   // With test_mode set both clocks run at 10 ns and the resets follow their pins, past the
   // synchronizers. Raising scan_en as well shifts the chains, whose data reaches the outputs
-  // of a stitched netlist, so the block returns to func mode through a reset. The modes change
-  // only while rst_n is low. Traffic afterwards shows that the block returns whole.
+  // of a stitched netlist, so the block returns to func mode through a reset of both domains,
+  // as after a scan test. The modes change only while the resets are low. Traffic afterwards
+  // shows that the block returns whole.
   task automatic shift_mode_reset();
     int tags[$];
 
@@ -707,15 +708,29 @@
     #(6.1);
     rst_n = 1'b0;
     wait_cycles(6);
+
+    // In the top's gate-level run the partitions are simulated from their RTL, and their reset
+    // and line requests come from top registers that shift chain data. Their checks are held
+    // off until the reset after the shift has reached them.
     @(negedge clk);
+    $assertoff;
     scan_en = 1'b1;
     wait_cycles(8);
     @(negedge clk);
     scan_en = 1'b0;
+
+    // The shift also loads the APB side's handshake, which only apb_presetn clears. Test mode
+    // stays on for four cycles, so that both resets act from their pins and the synchronizers
+    // take the asserted level before the mode changes.
+    apb_presetn = 1'b0;
+    wait_cycles(4);
+    @(negedge clk);
     test_mode = 1'b0;
     clock_ns = period_ns;
     wait_cycles(10);
     #(period_ns * 0.23);
+    apb_presetn = 1'b1;
+    $asserton;
     rst_n = 1'b1;
     wait_ready(100);
 
@@ -726,6 +741,10 @@
     foreach (tags[i])
       wait_done(26, tags[i], 2000);
     wait_idle(2000);
+
+    // no access left over from the shift
+    reg_expect(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_CREDIT, CREDIT_RESET);
     check_counters(0);
   endtask
 
