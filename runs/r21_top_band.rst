@@ -81,3 +81,24 @@ extracted wires like the partition's.
 
 Layout picture: ``doc/images/rre_top_routed.png`` (cells and fill as drawn
 from the DEF, partitions as their abstracts).
+
+The flat checks ran on r21's final netlist and SPEF with r19c's partition
+(``make flat-timing``, ``make clock-hierarchy``)::
+
+    flat timing slow: FAIL (setup WNS -456.0 ps, hold WNS -66.2 ps)
+      setup  crossing  -456.0  lreq_data into u_part3's line intake
+      setup  top       -335.0
+      setup  partitions  +8.4
+    flat timing fast: FAIL (setup WNS -83.8 ps, hold WNS -85.4 ps)
+    clock hierarchy slow: FAIL insertion 737.9 ps (cap 595 ps), skew 176.1 ps (bar 100 ps),
+      partition pins at 333.7 to 397 ps (budget 300 ps), partition sinks 261 ps after their pin (200 ps)
+
+r21's sign-off run (4 jobs) was lost with its machine before it had finished.
+The checks that had ended by then: ``lock``, ``design``, ``structure``,
+``equiv``, ``bench`` (16 of 16), ``coverage``, ``grid``, ``crossings`` (7 of
+7), ``placement`` and ``power`` passed, ``size`` was OPEN, ``rtl`` ended in an
+error (the OOM killer stopped Yosys again), and ``lvs`` failed on four shorts,
+``lrsp_hdr[26]`` to ``lrsp_hdr[29]`` in each partition. The partition drove
+those ports and ``mem_req_data[319]`` from one TIELO, so the top's four nets
+met inside it (r22 gives each its own tie cell). No other check's result was
+kept, so r21 is no full sign-off run either.
