@@ -358,8 +358,8 @@ proc block_partition_edges {} {
 
 # Output ports that share one net are joined inside the hardened partition, and so short the nets
 # that the top gives them (r21's top LVS: lrsp_hdr[26:29] and mem_req_data[319] on one TIELO). Once
-# remove_buffers has run, each tied output port after the first on a net gets its own tie cell of
-# the same kind. A net that reaches several output ports from anything but a tie cell is an error.
+# remove_buffers has run, each tied output port but one on a net gets its own tie cell of the same
+# kind. A net that reaches several output ports from anything but a tie cell is an error.
 proc split_port_ties {} {
   set block [ord::get_db_block]
   set added 0
@@ -384,7 +384,15 @@ proc split_port_ties {} {
     }
     set master [[$driver getInst] getMaster]
     set output_pin [[$driver getMTerm] getName]
-    foreach name [lrange [lsort -dictionary $outputs] 1 end] {
+    # The port that names the net stays on it, since the netlist writes the net under that name.
+    set kept [lindex [lsort -dictionary $outputs] 0]
+    if {[$net getName] in $outputs} {
+      set kept [$net getName]
+    }
+    foreach name [lsort -dictionary $outputs] {
+      if {$name eq $kept} {
+        continue
+      }
       set bterm [$block findBTerm $name]
       set base [regsub -all {[^A-Za-z0-9_]} $name _]
       set tie_net [odb::dbNet_create $block ${base}_tie]
