@@ -42,13 +42,13 @@ the west descriptor SRAM (x 290 um). Every top route since r18 has
 concentrated there, so the next top run should give that pin edge room, not
 route again as it stands.
 
-The early view's latency is about 46 ps below what r19c's routed view gave
-the top in r21 (partition pins at 316 to 328 ps for a sink target of 581 ps),
-so the tree put the partitions' pins 36 ps later than r21 did, further over
-the 300 ps budget.
+The early view's latency, 213.1 ps, is 32.9 ps below r22's routed view
+(246.0 ps, the mean of its clock tree paths at SS), so the tree put the
+partitions' pins about 33 ps later than the final views need, and further
+over the 300 ps budget than r21's (316 to 328 ps).
 
-The detailed route (8 threads, ``ROUTE_ITERATIONS=8``) was stopped during its
-second round (3,695 violations after round 0) when the kernel's OOM killer had
-stopped r22's ECO stage beside it and a CI run. The partition's sign-off came
+The detailed route (8 threads, ``ROUTE_ITERATIONS=8``) was stopped in its
+first round, after the kernel's OOM killer had stopped r22's ECO stage, which
+ran beside it with a CI run (about 20 GB each for the two routes). The partition's sign-off came
 first, so r23 has no routed database, GDS or sign-off run, and the top's
 routed figures stay r21's.

@@ -37,5 +37,6 @@ r19c  rre_part  threshold swap       +8.4      0           +7.8   0 (GR)        
 r20   rre_top   detailed route       -407.2    -651,171    -136   739 (GR)      406  r18's global route, six rounds; r15a's partition
 r20b  rre_top   final                -407.2    -651,171    -136   739 (GR)      406  nets renamed apart from instances; sign-off FAIL
 r21   rre_top   detailed route       -335.0    -445,337    -73    155 (GR)      11   band 8.64 um taller; r19c's partition
-r23   rre_top   global route         -363.8    -326,060    -116   258 (GR)           r22's early views; route stopped in round 1
+r22   rre_part  threshold swap       +1.6      0           +9.1   0 (GR)        0    a tie cell a tied port; sign-off FAIL, slew and a doubled port driver
+r23   rre_top   global route         -363.8    -326,060    -116   258 (GR)           r22's early views; route stopped in round 0
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -12,7 +12,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a hierarchy: the
 top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 (20 `fakeram7_64x256`, 2 `fakeram_256x64`, 4 `fakeram7_64x28`).
 
-![rre_part routed and filled (run r17b)](doc/images/rre_part_routed.png)
+![rre_part routed and filled (run r22)](doc/images/rre_part_routed.png)
 
 ![rre_top routed and filled (run r21), partitions as their abstracts](doc/images/rre_top_routed.png)
 
@@ -24,16 +24,27 @@ the records of runs that decided something.
 ## Status
 
 The first full pass (clock trees, routing, GDS and sign-off at both levels) has
-reached GDS at both levels. The partition is signed off: its full sign-off run
-gives SIGNOFF PASS with all 27 checks (r19c). After the detailed route, an ECO
-round repairs setup, hold and slew on the extracted wires and routes the
-partition again. A threshold swap on the routed wires then adds 8 ps of setup.
-The top has a routed database, GDS and a full sign-off run (r20b). Its route
-was bounded to six rounds and left 406 violations. The run fails on timing
-(setup -437 ps, hold -230 ps), slew, LVS (20 shorts where the violations lie)
-and other checks listed below, so the top is not signed off. A second top,
-with an 8.64 um taller band and the signed-off partition, is being routed
-(r21); its global route has 155 overflows against r18's 739.
+reached GDS at both levels. The partition was built again from synthesis in
+r22, with a tie cell of its own for each tied output port. Its sign-off run
+fails on two checks: slew on two pins after the ECO round's route (343 ps
+against 320 ps) and a doubly driven port in the netlist that the tie split
+wrote, fixed since for the next build. Setup (+1.6 ps), hold, LVS and the
+other 22 checks pass.
+The last partition signed off is r19c's (27 checks), which lacks the tie
+split.
+After the detailed route, an ECO round repairs setup, hold and slew on the
+extracted wires and routes the partition again, and a threshold swap on the
+routed wires then adds setup.
+
+The top's last routed database is r21's, on a band 8.64 um taller than before,
+with r19c's partition inside. Its six-round detailed route left 11 violations
+beside one SRAM, and no ECO mends them yet. Its timing is far from closed:
+setup misses by 335 ps and hold by 73 ps on its extracted wires. Neither top
+sign-off run (r20b, r21) finished every check, and both fail on timing, slew,
+LVS and other checks listed below, so the top is not signed off. r23 built the
+top again on r22's early partition views and reached global route, with 258
+overflows at the same SRAM's pin edge. Its detailed route was stopped so that
+the partition could finish.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -44,15 +55,17 @@ changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
 reason from a report, a review or a failing test, given in the commit.
 
-Function figures come from the sign-off run of r19c on commit 310847c (RTL of
-5eafe85). Layout figures come from the runs named in each row: r04 on commit
-975216f, r07 on 1025ae6, r11 on f1ea8fc and 6212843, r12 on 1d56bec, r14 on
-b733f0e, r15 and r16 on the flow of 4003b3a, r17b on 1cefa94, r18 on adad3d3,
-r19c on 310847c, r20 on df99da5 (route) and a8ca44e (final stage, as r20b),
-r21 on 5855f48 (through global route) and 84d9478 (the same flow with the
-later commits of main; route onward). `runs/signoff.csv` holds the figures of
-r19c's sign-off run for `rre_part` and of the top's sign-off run named in the
-table for `rre_top`, written by `signoff run --record`.
+Function figures come from the sign-off runs of r19c on commit 310847c and of
+r22 on c5662d0 (both with the RTL of 5eafe85). Layout figures come from the
+runs named in each row: r04 on commit 975216f, r07 on 1025ae6, r11 on f1ea8fc
+and 6212843, r12 on 1d56bec, r14 on b733f0e, r15 and r16 on the flow of
+4003b3a, r17b on 1cefa94, r18 on adad3d3, r19c on 310847c, r20 on df99da5
+(route) and a8ca44e (final stage, as r20b), r21 on 5855f48 (through global
+route) and 84d9478 (the same flow with the later commits of main; route
+onward), r22 and r23 on 1e2852c to c5662d0, whose later commits change no
+stage that they ran. `runs/signoff.csv` holds the figures of r22's sign-off
+run for `rre_part` and of the top's sign-off run named in the table for
+`rre_top`, written by `signoff run --record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,35 +73,35 @@ table for `rre_top`, written by `signoff run --record`.
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
-| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r19c sign-off |
-| gate-level bench, `rre_top` | all pass | 23 of 24: `test=reset_core` on the final netlist fails an assertion in the partition's line intake | r20b sign-off |
-| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r19c sign-off |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r22 sign-off |
+| gate-level bench, `rre_top` | all pass | 23 of 24: `test=reset_core` on the final netlist failed an assertion in the partition's line intake; the bench's shift phase is changed (c5662d0) and not yet rerun on a final top | r20b sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r22 sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition (r19c sign-off); 30 of 30, 19 of 20 at the top | r19c sign-off, `signoff --only mutants` |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +8.4 ps; hold +7.8 ps at FF (-15.5 ps before the ECO round, -0.8 ps before the threshold swap) | r19c sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r22 sign-off, `signoff --only mutants` |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +1.6 ps; hold +9.1 ps at FF (-19.9 ps before the ECO round; r19c +8.4 ps) | r22 sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, global route | WNS 0 | -301.2 ps, TNS -430.0 ns; hold -79.2 ps (neither repaired there) | r21 |
 | core clock at SS, `rre_top`, routed and extracted | WNS 0 | -335.0 ps, TNS -445.3 ns; hold -72.6 ps (flow's report) | r21 |
-| flat timing across the hierarchy | WNS 0 | SS setup -436.7 ps, hold -229.7 ps; FF setup -150.4 ps, hold -193.3 ps (partitions of r15a) | r20b, `make flat-timing` |
-| partition clock latency at SS | 200 ps inside a partition | 241 to 353 ps from the port, routed | r19c |
+| flat timing across the hierarchy | WNS 0 | SS setup -456.0 ps, hold -66.2 ps; FF setup -83.8 ps, hold -85.4 ps (r19c's partitions) | r21, `make flat-timing` |
+| partition clock latency at SS | 200 ps inside a partition | 225 to 345 ps from the port, routed (r19c: 241 to 353 ps) | r22 |
 | top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate; up to 738 ps routed | r21 |
-| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 31.6 ps | r21, r19c sign-off |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r19c sign-off |
+| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 31.4 ps | r21, r22 sign-off |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r22 sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 56,332 (52,145 without buffers) | r06 |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
-| top global route overflow (R9) | 0 | 155 after repair_design (148 before it), all beside the west descriptor SRAM; r18: 739 | r21 |
+| top global route overflow (R9) | 0 | 155 after repair_design (148 before it), all beside the west descriptor SRAM; r23: 258 at the same spot; r18: 739 | r21, r23 |
 | top detailed route | 0 violations | 11 after six rounds (r20: 406) | r21 |
-| partition global route overflow | 0 | 0 | r17b (r19c's route) |
-| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks | r19c sign-off |
-| `signoff run`, `rre_top` | SIGNOFF PASS | FAIL (see the open items) | r20b sign-off |
-| static IR drop, `rre_part` | 0.75% | 0.56% on VDD, 0.51% on VSS | r19c sign-off |
-| partition detailed route | 0 violations | 0, and 0 after the ECO round | r19c |
-| partition DRC and LVS | clean | clean | r19c sign-off |
-| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 291 ps | r19c sign-off |
+| partition global route overflow | 0 | 0 | r22 |
+| `signoff run`, `rre_part` | SIGNOFF PASS | FAIL, 25 of 27 checks (`structure`, `electrical`); r19c, without the tie split: SIGNOFF PASS, 27 of 27 | r22 sign-off, r19c sign-off |
+| `signoff run`, `rre_top` | SIGNOFF PASS | FAIL (see the open items); neither run finished every check | r20b sign-off, r21 partial |
+| static IR drop, `rre_part` | 0.75% | 0.59% on VDD, 0.54% on VSS | r22 sign-off |
+| partition detailed route | 0 violations | 0, and 0 after the ECO round | r22 |
+| partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r22 sign-off |
+| slew at SS, `rre_part` | at most 320 ps | 2 pins over, worst 343 ps (r19c: 0 over, worst 291 ps) | r22 sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 281 pins over, worst 611 ps | r20b sign-off |
-| power, `rre_part` at TT, workload | reported | 44.56 mW | r19c sign-off |
-| SLVT share | at most 28% of cells | partition 7.8% routed; flat 9.1% of 243,616 cells (top 12.5%) | r19c own checks, r20b `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) | CI, r19c own checks |
+| power, `rre_part` at TT, workload | reported | 44.95 mW | r22 sign-off |
+| SLVT share | at most 28% of cells | partition 8.3% routed; flat 9.1% of 243,616 cells (top 12.5%) | r22 own checks, r20b `make vt-share` |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) | CI, r22 own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
@@ -96,8 +109,14 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The top is routed, but not clean: r21's six-round route left 11 violations
   at three spots beside the west descriptor SRAM (x 290 to 300 um), a short on
   M3 and M4 at its pin edge and end-of-line spacing on M2. No ECO on the
-  routed top has mended them yet. r20, on the lower band, left 406, and its
-  sign-off's LVS found 20 shorts there.
+  routed top has mended them yet. Every top global route since r18 has put
+  its overflow against that SRAM's pin edge (r23: 143 of 145 markers), so the
+  next top run should give the pin edge room before routing again.
+- The top's LVS found shorts between partition outputs that are tied low.
+  The partition drove `lrsp_hdr[26:29]` and `mem_req_data[319]` from one
+  TIELO, so the top's nets met inside it (r20b, r21). r22's partition gives
+  each tied output port its own tie cell, but no top has been routed and
+  checked with it yet.
 - Top timing is far from closed. On r21's extracted wires setup misses by
   335 ps at SS and hold by 73 ps. In r20b's sign-off run, setup missed by
   437 ps (3,693 endpoints), hold by 230 ps on the ordering queue's scan hops,
@@ -111,18 +130,24 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The band's clock: its registers read 546 to 603 ps at SS on the placement
   estimate and up to 738 ps routed (r21), against the 595 ps cap, so the
   tree needs balancing on routed clock wires.
-- The top's gate-level bench fails one item: `test=reset_core` on the final
-  netlist (seeds 1, 3 and all-ones) fires the partition's assertion that no
-  first beat arrives while a line is open. The synthesized netlist passes it,
-  and so do both netlists at the partition. The cause is not found. One
-  candidate, not yet tested, is a race in the zero-delay run between the
-  top's tree and the delay buffers ahead of each partition's clock pin.
+- The top's gate-level bench failed one item in r20b: `test=reset_core` on
+  the final netlist fired the partition's check that no beat other than a
+  line's first arrives with no line open (`rre_part_lreq.sv:239`). In the
+  top's gate-level run the partitions are simulated from their RTL and do not
+  shift, while the top registers that drive their reset and line requests
+  do, so the partitions left reset during the shift and took chain data as
+  line beats. The bench now resets both domains after the shift and holds the
+  checks off through it (commit c5662d0). That passes on r23's stitched
+  netlist, also where a probe forces partition 0's reset and line valid high
+  through the shift, but no top sign-off has run `gatesim` with it on a final
+  netlist yet.
 - r20b's `macros` check found the r15a partition's LEF different from its
-  layout in the threshold-implant obstructions (12 differences); r21, with
-  r19c's partition, is the run that decides it.
-- r20b's `rtl` check ended in an error: Yosys was killed for memory while
-  reading the top's RTL beside the other runs, so the top's RTL against its
-  final netlist has not been compared.
+  layout in the threshold-implant obstructions (12 differences). r21's run,
+  with r19c's partition, was lost before that check, so no run has judged a
+  later partition's LEF.
+- The top's `rtl` check has never finished. Yosys needs about 14 GB to read
+  the top's RTL, and the kernel's OOM killer stopped it in r20b and r21 while
+  routes ran beside it, so it must run alone.
 - r20b's `crossings` check found the 16 scan inputs into the partitions
   unlisted; they are now listed as a functional-mode crossing (commit
   c24a2e6), whose run passes.
@@ -142,21 +167,23 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   twelve runs by a probe that is not part of the bench.
 - The bench's reset checks were shown to fail on three mutated RTL copies (data
   leaking during reset, a data bit tied to reset, the test-mode reset bypass
-  removed), but those copies are not kept as cases in the repository. In the
-  top's gate-level run a scan shift will scramble the APB side, which the
-  shift phase of `reset_core` does not reset yet.
+  removed), but those copies are not kept as cases in the repository.
 - The scan shift simulation of the whole top (20 chains, 52,990 flops) passed
   once on the stitched netlist and takes about an hour, so CI runs the
   partition's only, and it has not run on a routed top. The stitch ends no
   chain on a synchronizer's first stage, but a flop fed straight from an input
   port of another clock would not be seen.
-- The flat checks: flat timing runs on real data (r20b, with r15a's
+- The flat checks: flat timing runs on real data (r21, with r19c's
   partition) and fails on the top's timing, as above. It lets through the 20
   chains' first SI pins, which the functional SDC leaves untimed, and only
   those. Its own weak points: port registers are found by a walk through
   wires and gates, the partition's pin arrival includes its port wire, and tie
   cells are exempt from the annotation check because OpenSTA cannot stitch a
   tie net across the hierarchy.
+- Early partition views (`make early-views`) let the top start while the
+  partition routes, but their clock latency comes from estimated wires. r22's
+  read 213 ps against 246 ps in its routed view, so a top tree built on them
+  puts the partition pins about 33 ps later than the final views need.
 - The slew repair in the partition's ECO round works in one pass, since the
   nets it makes are extracted only after the next route, and the threshold
   swap assumes that the flavours' GDS cells match their LEF pins, which the
@@ -176,9 +203,9 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took about 14 minutes on this machine
-(from a clean clone of 12b11f2, 23 of 23 steps passed in 794 s; later commits
-change documents only). Other targets:
+through a partition. A whole `make check` took 29 minutes on this machine while a
+partition route ran beside it (from a clean clone of c5662d0, 23 of 23 steps
+passed in 1,741 s; later commits change documents only). Other targets:
 
 | target | does |
 |---|---|
@@ -186,6 +213,7 @@ change documents only). Other targets:
 | `make signoff LEVEL=rre_part` | the partition through clock tree, routing, fill, final views and GDS, then the full `signoff run` and the own checks (`make own-checks`) |
 | `make signoff LEVEL=rre_top` | the same for the top, whose own checks add flat timing and the clock across the hierarchy |
 | `make abstract LEVEL=rre_part` | LEF and one Liberty view a corner of the routed partition, each in its own session |
+| `make early-views LEVEL=rre_part` | the same views from the globally routed partition, into `build/rre_part_early`, for a top that starts while the partition routes (`make LEVEL=rre_top PARTITION_DIR=build/rre_part_early -o abstract grt`) |
 | `make place LEVEL=rre_top` | the top, with the partition as a hardened macro (needs the partition's views) |
 | `make cts`, `grt`, `route`, `eco`, `vt`, `fill`, `final`, `gds` | one back-end stage each, for either level; `eco` repairs setup, hold and slew on the extracted wires and routes again, and `vt` swaps thresholds on the routed wires (partition only; the top passes its routed database on) |
 | `make scan-shift LEVEL=...`, `four-state`, `reset-tree` | the own checks; each has a `-cases` target with its failing inputs |
