@@ -151,8 +151,14 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - r20b's `crossings` check found the 16 scan inputs into the partitions
   unlisted; they are now listed as a functional-mode crossing (commit
   c24a2e6), whose run passes.
-- The partition's insertion delay is 241 to 353 ps from its pin at SS
-  (r19c), over the plan's 200 ps.
+- The partition's insertion delay is 225 to 345 ps from its pin at SS
+  (r22), over the plan's 200 ps.
+- r22's partition misses two sign-off checks. Two pins read over 320 ps of
+  slew at SS after the ECO round's route (worst 343 ps), since the round
+  mends slew on the wires before that route. And the tie split left
+  `mem_req_data[319]` with two drivers in the written netlist, because the
+  tie net was named after that port. Commit 124b430 mends the split, but
+  the partition has not been built again with it.
 - Hold at the top needs a delay cell on most rx inputs and scan hops: 3,730
   delay cells and 829 buffers after the tree (r21).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
@@ -203,9 +209,9 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 29 minutes on this machine while a
-partition route ran beside it (from a clean clone of c5662d0, 23 of 23 steps
-passed in 1,741 s; later commits change documents only). Other targets:
+through a partition. A whole `make check` took 25 minutes on this machine while a
+partition sign-off ran beside it (from a clean clone of 124b430, 23 of 23
+steps passed in 1,506 s; later commits change documents only). Other targets:
 
 | target | does |
 |---|---|
