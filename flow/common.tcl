@@ -202,8 +202,10 @@ proc slew_violators {} {
 # For a round on extracted wires. The driver of each net with a slew over limit_ps moves up one drive
 # size in its own family and threshold. A net whose loads lie farther than split_um from its driver
 # is wire-limited, which a larger driver does not mend (r17b: a 175 um net read 330 ps behind a
-# BUFx16f), so it gets a buffer halfway between the driver and its loads instead. New nets have no
-# extracted wires, so the procedure works in one pass.
+# BUFx16f), so it gets a buffer halfway between the driver and its loads instead. Loads spread over
+# more than split_um are first grouped, and each group gets its own buffer: r22's one buffer for 30
+# scan-enable loads left a load 64 um from it at 343 ps after the route. New nets have
+# no extracted wires, so the procedure works in one pass.
 proc mend_slew {limit_ps split_um buffer_cell} {
   set_max_transition $limit_ps [current_design]
   set nets {}
@@ -222,24 +224,39 @@ proc mend_slew {limit_ps split_um buffer_cell} {
     set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
     lassign [pin_location $driver] driver_x driver_y
     set far 0.0
-    set sum_x 0.0
-    set sum_y 0.0
     foreach load $loads {
       lassign [pin_location $load] x y
       set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
     if {$far > $split_um && [llength $loads]} {
-      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0}]
-      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0}]
-      set x [clear_of_macros $x $y]
-      while {[[ord::get_db_block] findInst slew_mend_$index] ne "NULL"} {
-        incr index
+      set located {}
+      foreach load $loads {
+        lappend located [list $load {*}[pin_location $load]]
       }
-      insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name slew_mend_$index -net_name slew_mend_net_$index
-      puts [format "slew: net %s split at (%.1f, %.1f), loads up to %.1f um away" $name $x $y $far]
+      # A net with few loads keeps one buffer, since one for each load leaves the long wires on the
+      # driver (r22's ECO nets: 72 ps at a two-load driver against 139 with a buffer at each load,
+      # placement estimate).
+      set groups [list $located]
+      if {[llength $loads] > 4} {
+        set groups [group_loads $located $split_um]
+      }
+      foreach group $groups {
+        lassign [group_centre $group] x y
+        set x [expr {($driver_x + $x) / 2.0}]
+        set y [expr {($driver_y + $y) / 2.0}]
+        set x [clear_of_macros $x $y]
+        while {[[ord::get_db_block] findInst slew_mend_$index] ne "NULL"} {
+          incr index
+        }
+        set pins {}
+        foreach item $group {
+          lappend pins [lindex $item 0]
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+          -buffer_name slew_mend_$index -net_name slew_mend_net_$index
+        puts [format "slew: net %s split at (%.1f, %.1f) for %d loads, loads up to %.1f um away" \
+          $name $x $y [llength $pins] $far]
+      }
       incr split
       continue
     }
@@ -253,6 +270,36 @@ proc mend_slew {limit_ps split_um buffer_cell} {
     incr resized
   }
   puts "slew: [llength [lsort -unique $nets]] nets over $limit_ps ps, $resized drivers resized, $split nets split"
+}
+
+# Halves a list of {pin x y} across its longer side until each group spans at most span_um
+# (width plus height).
+proc group_loads {located span_um} {
+  set xs {}
+  set ys {}
+  foreach item $located {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $located] < 2 || $width + $height <= $span_um} {
+    return [list $located]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $located]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $span_um] \
+    [group_loads [lrange $sorted $half end] $span_um]]
+}
+
+proc group_centre {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $group {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
 # An x beside the macro that covers (x, y), on its nearer side, so that legalizing stays short.
