@@ -43,6 +43,30 @@ utl::teeFileEnd
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -verbose
 
+# SLEW ON THE ROUTED WIRES
+# The ECO round mends slew on the wires from before its route, which moves a few pins past the
+# limit (r22: a clock-gate enable at 320.3 ps). Their drivers take the next faster threshold.
+if {[info exists vt_slew_limit]} {
+  set_max_transition $vt_slew_limit [current_design]
+  set drivers {}
+  foreach pin [slew_violators] {
+    lappend drivers {*}[get_full_name [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
+      -filter "direction==output"]]
+  }
+  foreach driver [lsort -unique $drivers] {
+    set inst [get_cells -of_objects [get_pins $driver]]
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    set faster [dict get {L R R SL SL {}} [regsub {^.*_ASAP7_75t_} $cell {}]]
+    if {$faster eq ""} {
+      puts "slew: $driver is on the fastest threshold already"
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */[regsub {_ASAP7_75t_[A-Z]+$} $cell {}]_ASAP7_75t_$faster] 0]
+    puts "slew: $driver from $cell to the $faster threshold"
+  }
+  report_check_types -max_slew -violators -digits 1
+}
+
 # Every swapped cell must keep its outline, or the route would no longer fit it.
 set swaps {}
 foreach inst [$block getInsts] {

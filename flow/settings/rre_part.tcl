@@ -102,6 +102,7 @@ set eco_slew_split 60.0                    ;# um
 set eco_slew_buffer BUFx12f_ASAP7_75t_R
 # Threshold swap on the routed wires after the round (vt_swap.tcl): r19's second route left -0.8 ps.
 set vt_setup_margin 8.0                    ;# ps
+set vt_slew_limit 310.0                    ;# ps, 10 under the library's limit
 
 # FILL
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).
