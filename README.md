@@ -14,7 +14,7 @@ top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 
 ![rre_part routed and filled (run r22)](doc/images/rre_part_routed.png)
 
-![rre_top routed and filled (run r21), partitions as their abstracts](doc/images/rre_top_routed.png)
+![rre_top routed and filled (run r25), partitions as their abstracts](doc/images/rre_top_routed.png)
 
 The specification is `doc/plan.rst` (block plan, floorplan and clocking) and
 `doc/interface.rst` (ports and registers, the document to verify from). The
@@ -31,20 +31,26 @@ against 320 ps) and a doubly driven port in the netlist that the tie split
 wrote, fixed since for the next build. Setup (+1.6 ps), hold, LVS and the
 other 22 checks pass.
 The last partition signed off is r19c's (27 checks), which lacks the tie
-split.
+split. r24 placed and routed the partition again with the mended split (0
+violations), but its ECO stage was stopped twice by the kernel's OOM killer
+while the top's sign-off ran, so it has no final views or sign-off run yet.
 After the detailed route, an ECO round repairs setup, hold and slew on the
 extracted wires and routes the partition again, and a threshold swap on the
 routed wires then adds setup.
 
-The top's last routed database is r21's, on a band 8.64 um taller than before,
-with r19c's partition inside. Its six-round detailed route left 11 violations
-beside one SRAM, and no ECO mends them yet. Its timing is far from closed:
-setup misses by 335 ps and hold by 73 ps on its extracted wires. Neither top
-sign-off run (r20b, r21) finished every check, and both fail on timing, slew,
-LVS and other checks listed below, so the top is not signed off. r23 built the
-top again on r22's early partition views and reached global route, with 258
-overflows at the same SRAM's pin edge. Its detailed route was stopped so that
-the partition could finish.
+The top's last routed database is r25's: r23's global route on r22's early
+partition views, routed in eight rounds, with r22's final partition views
+after the route. The route left 16 violations at the north-west corner of the
+west descriptor SRAM, where r21's 11 were, and no ECO mends them yet. Its
+timing is far from closed: setup misses by 339 ps and hold by 86 ps on its
+extracted wires. r25's sign-off run reached the timing, LVS and electrical
+checks, but the kernel's OOM killer stopped it at 44 GB after 98 minutes,
+when its DRC check had drawn 78 of its 290 windows, so the run has no
+verdict. Of the checks that ended, structure,
+equivalence, bench, coverage, crossings, grid, placement and power pass, and
+slack, electrical, LVS (four shorts at that SRAM corner) and size are open,
+each on its pending row. Every gate-level simulation item passes, and the
+`gatesim` check failed only on its own pending row, which is now removed.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -55,17 +61,19 @@ changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
 reason from a report, a review or a failing test, given in the commit.
 
-Function figures come from the sign-off runs of r19c on commit 310847c and of
-r22 on c5662d0 (both with the RTL of 5eafe85). Layout figures come from the
+Function figures come from the sign-off runs of r19c on commit 310847c, of
+r22 on c5662d0 and of r25 (the top) on 9bbd219, all with the RTL of 5eafe85. Layout figures come from the
 runs named in each row: r04 on commit 975216f, r07 on 1025ae6, r11 on f1ea8fc
 and 6212843, r12 on 1d56bec, r14 on b733f0e, r15 and r16 on the flow of
 4003b3a, r17b on 1cefa94, r18 on adad3d3, r19c on 310847c, r20 on df99da5
 (route) and a8ca44e (final stage, as r20b), r21 on 5855f48 (through global
 route) and 84d9478 (the same flow with the later commits of main; route
 onward), r22 and r23 on 1e2852c to c5662d0, whose later commits change no
-stage that they ran. `runs/signoff.csv` holds the figures of r22's sign-off
-run for `rre_part` and of the top's sign-off run named in the table for
-`rre_top`, written by `signoff run --record`.
+stage that they ran, r24 on 124b430 (through the route), and r25 on 07bf5f8
+(route) and 9bbd219 (the stages after it, which pass through at the top).
+`runs/signoff.csv` holds the figures of r22's sign-off run for `rre_part`,
+written by `signoff run --record`. No top run has reached its end to write
+figures there.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,23 +82,23 @@ run for `rre_part` and of the top's sign-off run named in the table for
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r22 sign-off |
-| gate-level bench, `rre_top` | all pass | 23 of 24: `test=reset_core` on the final netlist failed an assertion in the partition's line intake; the bench's shift phase is changed (c5662d0) and not yet rerun on a final top | r20b sign-off |
+| gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists; r20b: 23 of 24) | r25 sign-off |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r22 sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r22 sign-off, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +1.6 ps; hold +9.1 ps at FF (-19.9 ps before the ECO round; r19c +8.4 ps) | r22 sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, global route | WNS 0 | -301.2 ps, TNS -430.0 ns; hold -79.2 ps (neither repaired there) | r21 |
-| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -335.0 ps, TNS -445.3 ns; hold -72.6 ps (flow's report) | r21 |
-| flat timing across the hierarchy | WNS 0 | SS setup -456.0 ps, hold -66.2 ps; FF setup -83.8 ps, hold -85.4 ps (r19c's partitions) | r21, `make flat-timing` |
+| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -338.9 ps, TNS -353.2 ns; hold -85.8 ps (flow's report; r21: -335.0 and -72.6 ps) | r25 |
+| flat timing across the hierarchy | WNS 0 | SS setup -441.7 ps, hold -56.2 ps; FF setup -102.3 ps, hold -102.8 ps (r22's partitions) | r25, `make flat-timing` |
 | partition clock latency at SS | 200 ps inside a partition | 225 to 345 ps from the port, routed (r19c: 241 to 353 ps) | r22 |
-| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate; up to 738 ps routed | r21 |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); up to 758 ps routed, partition pins at 321 ps (r25) | r21, r25 |
 | port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 31.4 ps | r21, r22 sign-off |
 | cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r22 sign-off |
-| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 56,332 (52,145 without buffers) | r06 |
+| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,619 with buffers and ties aside (r06: 56,332 in all) | r25 sign-off |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
 | top global route overflow (R9) | 0 | 155 after repair_design (148 before it), all beside the west descriptor SRAM; r23: 258 at the same spot; r18: 739 | r21, r23 |
-| top detailed route | 0 violations | 11 after six rounds (r20: 406) | r21 |
+| top detailed route | 0 violations | 16 after eight rounds, at one SRAM corner (r21: 11, r20: 406) | r25 |
 | partition global route overflow | 0 | 0 | r22 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | FAIL, 25 of 27 checks (`structure`, `electrical`); r19c, without the tie split: SIGNOFF PASS, 27 of 27 | r22 sign-off, r19c sign-off |
 | `signoff run`, `rre_top` | SIGNOFF PASS | FAIL (see the open items); neither run finished every check | r20b sign-off, r21 partial |
@@ -106,19 +114,19 @@ run for `rre_part` and of the top's sign-off run named in the table for
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The top is routed, but not clean: r21's six-round route left 11 violations
-  at three spots beside the west descriptor SRAM (x 290 to 300 um), a short on
-  M3 and M4 at its pin edge and end-of-line spacing on M2. No ECO on the
-  routed top has mended them yet. Every top global route since r18 has put
-  its overflow against that SRAM's pin edge (r23: 143 of 145 markers), so the
-  next top run should give the pin edge room before routing again.
-- The top's LVS found shorts between partition outputs that are tied low.
-  The partition drove `lrsp_hdr[26:29]` and `mem_req_data[319]` from one
-  TIELO, so the top's nets met inside it (r20b, r21). r22's partition gives
-  each tied output port its own tie cell, but no top has been routed and
-  checked with it yet.
-- Top timing is far from closed. On r21's extracted wires setup misses by
-  335 ps at SS and hold by 73 ps. In r20b's sign-off run, setup missed by
+- The top is routed, but not clean: r25's eight-round route left 16
+  violations at the north-west corner of the west descriptor SRAM (x 290 to
+  291 um, y 40 to 54 um), shorts on M2, M4 and M6 and spacing on M2 to M4,
+  where r21's 11 were. r25's LVS reads four of those shorts as shorts between
+  top nets. No ECO on the routed top clears them yet. Every top global route
+  since r18 has put its overflow against that SRAM's pin edge (r23: 143 of
+  145 markers), so the next top run should give the pin edge and its corner
+  room before routing again.
+- The tied partition outputs no longer meet in the top's LVS (r25, with r22's
+  partition, which gives each tied port its own tie cell).
+- Top timing is far from closed. On r25's extracted wires setup misses by
+  339 ps at SS and hold by 86 ps; flat timing reads -441.7 ps of setup at
+  SS, on the line data into `u_part3`. In r20b's sign-off run, setup missed by
   437 ps (3,693 endpoints), hold by 230 ps on the ordering queue's scan hops,
   and output hold by up to 56 ps at FF on memory ports that pass straight
   from a partition to the top's pins. The band's long paths and the staging
@@ -130,17 +138,6 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The band's clock: its registers read 546 to 603 ps at SS on the placement
   estimate and up to 738 ps routed (r21), against the 595 ps cap, so the
   tree needs balancing on routed clock wires.
-- The top's gate-level bench failed one item in r20b: `test=reset_core` on
-  the final netlist fired the partition's check that no beat other than a
-  line's first arrives with no line open (`rre_part_lreq.sv:239`). In the
-  top's gate-level run the partitions are simulated from their RTL and do not
-  shift, while the top registers that drive their reset and line requests
-  do, so the partitions left reset during the shift and took chain data as
-  line beats. The bench now resets both domains after the shift and holds the
-  checks off through it (commit c5662d0). That passes on r23's stitched
-  netlist, also where a probe forces partition 0's reset and line valid high
-  through the shift, but no top sign-off has run `gatesim` with it on a final
-  netlist yet.
 - r20b's `macros` check found the r15a partition's LEF different from its
   layout in the threshold-implant obstructions (12 differences). r21's run,
   with r19c's partition, was lost before that check, so no run has judged a
@@ -158,7 +155,10 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   mends slew on the wires before that route. And the tie split left
   `mem_req_data[319]` with two drivers in the written netlist, because the
   tie net was named after that port. Commit 124b430 mends the split, but
-  the partition has not been built again with it.
+  the partition has not been built again with it. r24 placed and routed it
+  with that mend, a grouped slew split (commit 18f416f) and a threshold pass
+  for slew on the routed wires (9bbd219), but its ECO stage was stopped by
+  the OOM killer, so no sign-off has judged the three.
 - Hold at the top needs a delay cell on most rx inputs and scan hops: 3,730
   delay cells and 829 buffers after the tree (r21).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
@@ -191,9 +191,10 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   read 213 ps against 246 ps in its routed view, so a top tree built on them
   puts the partition pins about 33 ps later than the final views need.
 - The slew repair in the partition's ECO round works in one pass, since the
-  nets it makes are extracted only after the next route, and the threshold
-  swap assumes that the flavours' GDS cells match their LEF pins, which the
-  sign-off's LVS checks.
+  nets it makes are extracted only after the next route. The threshold step
+  then gives the drivers of pins over 310 ps on the routed wires a faster
+  threshold, but it cannot split a net. The threshold swap assumes that the
+  flavours' GDS cells match their LEF pins, which the sign-off's LVS checks.
 
 ## Building and testing
 
