@@ -88,6 +88,21 @@ Own checks on r25's final netlist and SPEF with r22's partition
       hold   crossing  -102.8   mem3_rsp_data[267] to u_part3/u_rsp.in_data_reg[267]/D
       hold   u_part0..3  +9.1
 
-``make clock-hierarchy`` was started after it and stopped, with the SLVT share,
-to leave the sign-off run its memory, so neither has run on r25. The top's
-scan shift simulation (about an hour) did not run either.
+``make clock-hierarchy`` was started after it and stopped, to leave the
+sign-off run its memory, and ran again once that run had ended. ``make
+vt-share`` passes (SLVT 9.1% of 260,273 cells, flat). The top's scan shift
+simulation (about an hour) did not run on r25.
+
+``make clock-hierarchy`` then ran on its own at the slow corner, excerpt::
+
+    insertion 812.1 ps (late) at u_part3/u_banks.g_bank[1].u_ram.wdata_reg[12]/CLK, cap 595 ps
+    skew 241.1 ps from u_part0/u_lout.u_out_gate.u_icg_clone57/CLK to u_part3/u_banks.g_bank[1].u_ram.wdata_reg[12]/CLK, bar 100 ps
+    FAIL u_part0/clk arrives at 367.4 ps, above the 300 ps budget
+    FAIL u_part3/clk arrives at 499.4 ps, above the 300 ps budget
+    FAIL u_part0 sinks reach 261.8 ps after its clk pin, above the 200 ps budget
+    FAIL port register flit_data_reg[76] (from rx_flit[76]) is +73.0 ps from the top mean, beyond 30 ps
+    clock hierarchy slow: FAIL (15 bars missed, first: insertion 812.1 ps ...)
+
+The partition pins read 46 to 178 ps later flat than in the flow's report
+(321.4 ps), the eastern two latest, so the trunk to u_part2 and u_part3 is
+the first thing to balance on routed clock wires.

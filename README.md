@@ -92,7 +92,7 @@ figures there.
 | core clock at SS, `rre_top`, routed and extracted | WNS 0 | -338.9 ps, TNS -353.2 ns; hold -85.8 ps (flow's report; r21: -335.0 and -72.6 ps) | r25 |
 | flat timing across the hierarchy | WNS 0 | SS setup -441.7 ps, hold -56.2 ps; FF setup -102.3 ps, hold -102.8 ps (r22's partitions) | r25, `make flat-timing` |
 | partition clock latency at SS | 200 ps inside a partition | 225 to 345 ps from the port, routed (r19c: 241 to 353 ps) | r22 |
-| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); up to 758 ps routed, partition pins at 321 ps (r25) | r21, r25 |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat, insertion 812 ps, skew 241 ps, partition pins at 367 to 499 ps (r25) | r21, r25 `make clock-hierarchy` |
 | port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 31.4 ps | r21, r22 sign-off |
 | cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r22 sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,619 with buffers and ties aside (r06: 56,332 in all) | r25 sign-off |
