@@ -210,9 +210,9 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 25 minutes on this machine while a
-partition sign-off ran beside it (from a clean clone of 124b430, 23 of 23
-steps passed in 1,506 s; later commits change documents only). Other targets:
+through a partition. A whole `make check` took 26 minutes on this machine while a
+subset of the top's sign-off ran beside it (from a clean clone of 9bbd219, 23
+of 23 steps passed in 1,554 s; later commits change documents only). Other targets:
 
 | target | does |
 |---|---|
