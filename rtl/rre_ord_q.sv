@@ -372,8 +372,10 @@ module rre_ord_q
 
   // LINK TABLE
   // Rows are selected by two one-hot halves of the row number, for the write
-  // and for the lookup alike, which maps to a shallow AND-OR tree.
-  logic [ROW_W:0]   next_link [DESC_ROWS];
+  // and for the lookup alike, which maps to a shallow AND-OR tree. The table is
+  // a packed array of registers: as an unpacked array, a plain read of the RTL
+  // takes it for a memory with 512 write and 512 read ports.
+  logic [DESC_ROWS-1:0][ROW_W:0] next_link;
   logic [ROW_W-1:0] link_tail;
   logic             link_enable;
   logic [31:0]      link_high;
@@ -555,7 +557,7 @@ module rre_ord_q
   logic [BANKS-1:0]  slot_cand_valid;
   logic [6:0]        slot_count [BANKS];
   logic [7:0]        last_slot;
-  logic [5:0]        stage_link [STAGE_SLOTS];
+  logic [STAGE_SLOTS-1:0][5:0] stage_link;  // packed registers, as next_link
   logic [1:0]        read_bank;
   logic [FLIT_W-1:0] stage_rdata [BANKS];
 

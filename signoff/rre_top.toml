@@ -1,6 +1,8 @@
 include = "signoff/rre_top.limits.toml"
 design = "design.json"
-patience = 3
+# Each timing audit of the top (one a mode, at SS) checks its 3,053 ports one at a time and ran
+# over two hours on r25d's layout, so every time-out is six times the default.
+patience = 6
 
 # make signoff passes its build folder; the partition's views can point at a scratch build.
 [vars]
