@@ -194,7 +194,7 @@ own-checks:
 	status=0; \
 	$(MAKE) scan-shift SHIFT_ODB=$(BUILD_DIR)/final.odb SHIFT_PARTITION_ODB=$(PARTITION_DIR)/final.odb || status=1; \
 	$(if $(filter rre_top,$(LEVEL)),$(MAKE) vt-share || status=1; $(MAKE) flat-timing || status=1; \
-	  $(MAKE) clock-hierarchy || status=1;,python3 scripts/vt_share.py $(BUILD_DIR)/final.v || status=1;) \
+	  $(MAKE) clock-hierarchy || status=1; $(MAKE) drc-blackbox-markers DRC_MARKERS=build/signoff/rre_top/drc/violations.txt || status=1;,python3 scripts/vt_share.py $(BUILD_DIR)/final.v || status=1;) \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) reset-tree || status=1; \
 	exit $$status

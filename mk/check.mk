@@ -87,3 +87,19 @@ clock-hierarchy-cases:
 
 vt-share-cases:
 	tests/cases/vt_share/run.sh
+
+# DRC MARKERS ON BLACK BOXES
+# The top's sign-off draws no LEF pins into the SRAMs inside a partition's GDS, so the partition's
+# via arrays on their M4 rails read as separate shapes there (M4.W.3). This check holds each such
+# marker to a supply pin of those SRAMs.
+.PHONY: drc-blackbox-markers drc-blackbox-markers-cases
+DRC_MARKERS ?= build/signoff/rre_top/drc/violations.txt
+SRAM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
+drc-blackbox-markers:
+	python3 scripts/drc_blackbox_markers.py --markers $(DRC_MARKERS) --rule M4.W.3 --layer M4 \
+	  --top-def $(FLAT_TOP_NETLIST:.v=.def) --block-def $(FLAT_PART_NETLIST:.v=.def) --block-master rre_part \
+	  --lef $(SRAM_LEF_DIR)/fakeram7_64x256.lef --lef $(SRAM_LEF_DIR)/fakeram7_64x28.lef
+
+drc-blackbox-markers-cases:
+	tests/cases/drc_blackbox_markers/run.sh

@@ -51,6 +51,7 @@ top_lane() {
   step flat_timing_cases make flat-timing-cases
   step clock_hierarchy_cases make clock-hierarchy-cases
   step vt_share_cases make vt-share-cases
+  step drc_markers_cases make drc-blackbox-markers-cases
   step top_synth make synth LEVEL=rre_top
   step top_early signoff run signoff/rre_top.toml --early build/rre_top/synth.v --out build/signoff/ci_top_early
 }
@@ -67,7 +68,7 @@ failures=()
 for name in model_tests top_function part_function coverage mutants \
   place place_cases floorplan floorplan_cases part_early part_stitch scan_stitch_cases scan_shift \
   scan_shift_cases reset_tree reset_tree_cases four_state four_state_cases flat_timing_cases \
-  clock_hierarchy_cases vt_share_cases top_synth top_early; do
+  clock_hierarchy_cases vt_share_cases drc_markers_cases top_synth top_early; do
   if [ ! -f "$OUT/$name.result" ]; then
     echo "=== $name: did not run"
     failed=$((failed + 1))

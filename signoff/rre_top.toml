@@ -144,4 +144,9 @@ sources.VSS = [
   ["M9", 375.0, 117.0], ["M9", 375.0, 125.0], ["M9", 375.0, 133.0],
   ["M9", 375.0, 167.0], ["M9", 375.0, 175.0], ["M9", 375.0, 183.0],
   ["M9", 375.0, 217.0], ["M9", 375.0, 225.0], ["M9", 375.0, 233.0],
+  ["M9", 475.0, 17.0], ["M9", 475.0, 25.0], ["M9", 475.0, 33.0],
+  ["M9", 475.0, 67.0], ["M9", 475.0, 75.0], ["M9", 475.0, 83.0],
+  ["M9", 475.0, 117.0], ["M9", 475.0, 125.0], ["M9", 475.0, 133.0],
+  ["M9", 475.0, 167.0], ["M9", 475.0, 175.0], ["M9", 475.0, 183.0],
+  ["M9", 475.0, 217.0], ["M9", 475.0, 225.0], ["M9", 475.0, 233.0],
 ]
