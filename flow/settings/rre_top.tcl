@@ -102,11 +102,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 set hold_mend_room 60.0                     ;# ps of setup slack a mended hold endpoint needs
 set hold_mend_rounds 2
-# The trunk and the partition taps' chains are the top's non-leaf clock nets, which take the clock
-# layer range. From M4 the router ran the trunk's two eastern segments as M4 and M5 staircases through
-# the bus corridor, at 1.6 to 1.9 times their span, and u_part3's pin came 139 ps after u_part0's
-# (r25). From M5 a horizontal segment has only M6.
-set min_clock_layer M5
+# From M5 the trunk held M6 and the partition pins stayed within 13 ps after the last route, but with
+# every non-leaf clock net held to M5 and up, M6's overflow rose from 30 to 327 (r27 against r26b).
+set min_clock_layer M4
 
 # USEFUL SKEW
 set gate_skew_buffer BUFx2_ASAP7_75t_L
