@@ -38,9 +38,7 @@ module rre_dep_sb
   localparam int COUNTERS  = 2 * SOURCES;
 
   logic [SOURCES-1:0]  after;
-  // Packed, so that a plain read of the RTL takes the counters for registers, not
-  // for a memory with a write port per counter and unit.
-  logic [COUNTERS-1:0][COUNT_W-1:0] lines;  // write lines not yet acknowledged, index {source, counter}
+  logic [COUNT_W-1:0]  lines [COUNTERS];   // write lines not yet acknowledged, index {source, counter}
   logic [COUNTERS-1:0] zero;
 
   // EVENTS
@@ -106,7 +104,7 @@ module rre_dep_sb
   assign unit_next[2]  = ordered_select;
   assign unit_delta[2] = {2'b00, desc_lines};
 
-  logic [2:0][COUNTERS-1:0] unit_select;  // registered, packed as lines
+  logic [COUNTERS-1:0]  unit_select [3];  // registered
   logic [3:0]           unit_step [3];
   logic                 ordered_landing;  // an ordered write count is in the units
   logic [SOURCE_W-1:0]  ordered_source;
