@@ -44,4 +44,7 @@ r25   rre_top   final                -338.9    -353,178    -86    258 (GR)      
 r25d  rre_top   sign-off, grouped    -338.9    -353,178    -84    258 (GR)      16   r25 with r24's partition views; --only runs, no verdict
 r26   rre_top   global route         -292.3    -315,436    -153   58 (GR)            pin channels at the descriptor SRAMs; r22's partition
 r26b  rre_top   global route         -329.1    -325,680    -139   66 (GR)            setup pass after the tree, slew limit, tap refit
+r25e  rre_top   sign-off, whole      -338.9    -353,178    -84    258 (GR)      16   r25 with r24's views; ir FAIL; cut off in the timing audits
+r25f  rre_top   sign-off, power, ir                                                  VSS bump column at x = 475 um; ir 6.35 % VDD, 6.60 % VSS
+r27   rre_top   global route         -393.6                -73    400 (GR)           clock layers from M5; M6 overflow 327; not kept
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

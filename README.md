@@ -37,17 +37,23 @@ The top's last routed database is r25's: r23's global route on r22's early
 partition views, routed in eight rounds. The route left 16 violations at the
 north-west corner of the west descriptor SRAM, where r21's 11 were, and no ECO
 mends them yet. Its timing is far from closed: setup misses by 339 ps and hold
-by 84 ps on its extracted wires. The top has no verdict yet. Its whole sign-off
-run was stopped twice for memory, so r25d ran it on r25's layout with r24's
-partition views in two runs with `--only`, one of them for DRC alone. Lock,
-design, structure, bench, coverage, equivalence, crossings, grid, gate-level
-simulation, mutants, placement, parasitics and corners pass. Size, macros,
-LVS, electrical and slack are open on their pending rows, and DRC fails on
-one rule over the partitions' SRAM supply vias (`rre_top:drc`). The `rtl`
-check needs the machine to itself and has not run to its end. The timing
-audits behind clocks, SDC, constraints and exceptions had run for over two
-hours on one thread each, and routing, power, IR, levels, goals and faults had
-not reported, when the session's runs were stopped.
+by 84 ps on its extracted wires. r25e, the top's first whole sign-off run in which every check before the
+timing audits ran to its end (r25's layout with r24's partition views), has no
+verdict: the machine was shut down four hours in, during the timing audits.
+Before that it had failed `ir` and left `size`, `lvs`, `electrical`, `slack`,
+`macros`, `rtl` and `drc` open, with 14 checks passed
+(`runs/r25e_top_signoff.rst`).
+Earlier whole runs were stopped for memory by the `rtl` check, whose plain read
+of the RTL took three link and counter tables for memories with a port for
+every row (10.3 million gates, over 31 GB). As packed arrays (commit 8bf1a4f)
+the read gives 483,000 cells. The check then ran to its end and fails on
+15,552 registers that it cannot pair: the flops of the arrays that synthesis
+maps as memories leave synthesis without word and bit in their names. The
+top's IR drop is 6.4% on VDD and 6.6% on VSS against 1.75% (r25f), since each
+bump column has a single 1.6 um M9 strap. The DRC markers over the partitions
+lie on the partitions' SRAM supply pins, which the top's check treats unlike
+its own SRAMs (a `tool:` row, with an own check standing in). The scan shift
+simulation passed on the routed top through all 20 chains.
 
 r26 placed the top again with cell-free channels at the descriptor SRAMs' pin
 edges, which cut the global route's overflow from 258 to 58. Commit caf2faa
@@ -56,7 +62,10 @@ reaches the partitions' input pins, and a refit of the partition taps' delay
 chains at global route. r26b ran those from r26's placement through global
 route and read 37 ps worse setup there than r26 (-329.1 against -292.3 ps),
 with the band's registers 94 ps later and the partition pins spread over 77
-ps again after the last route. Neither is routed in detail.
+ps again after the last route. Neither is routed in detail. r27 raised the
+clock layers' floor to M5, which held the trunk on M6 and kept the partition
+pins within 12 ps after the last route, but M6's overflow rose from 30 to 327
+and setup read -393.6 ps at global route, so the floor went back to M4.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -65,11 +74,17 @@ runs reach them through the memory response tag), and the RTL's immediate
 assertions fired from random start states before the first reset. With those
 changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
-reason from a report, a review or a failing test, given in the commit.
+reason from a report, a review or a failing test, given in the commit. One has
+been made since: the ordering queue's link tables are packed arrays (commit
+8bf1a4f), so that the top's `rtl` check can read the RTL within memory
+(`runs/r25e_top_signoff.rst`). The same commit packed the scoreboard's counters,
+which cost 2,400 cells in synthesis and went back in 4622663.
 
 Function figures come from the sign-off runs of r19c on commit 310847c, of
 r22 on c5662d0, of r24b on ad843bd and of r25 and r25d (the top) on 9bbd219
-and 55c7fff, all with the RTL of 5eafe85. Layout figures come from the
+and 55c7fff, all with the RTL of 5eafe85, and of r25e (the top, cut off) on
+80ce95a with the RTL of 8bf1a4f and the pending rows of 4e9838c; r25f's IR
+figures come from 4e9838c. Layout figures come from the
 runs named in each row: r04 on commit 975216f, r07 on 1025ae6, r11 on f1ea8fc
 and 6212843, r12 on 1d56bec, r14 on b733f0e, r15 and r16 on the flow of
 4003b3a, r17b on 1cefa94, r18 on adad3d3, r19c on 310847c, r20 on df99da5
@@ -80,10 +95,11 @@ stage that they ran, r24 on 124b430 (through the route) and c70edea (the ECO
 round onward, whose stages equal 9bbd219's), r25 on 07bf5f8 (route) and
 9bbd219 (the stages after it, which pass through at the top), r26 on
 55c7fff and r26b on caf2faa (its earlier stages on the same flow, with two
-comments worded differently).
+comments worded differently), r27 on 80ce95a with the RTL of 4622663 (the
+same RTL as f23cf08), through global route.
 `runs/signoff.csv` holds the figures of r24b's sign-off run for `rre_part`,
 written by `signoff run --record`. No top run has reached its end to write
-figures there.
+figures there (r25e, run with `--record`, was cut off).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -94,6 +110,7 @@ figures there.
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r24b sign-off |
 | gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists; r20b: 23 of 24) | r25d sign-off |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r24b sign-off |
+| final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6; `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops | r25e sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r24b sign-off, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +8.4 ps; hold +10.5 ps at FF (-22.8 ps before the ECO round; r22 +1.6 ps) | r24b sign-off |
@@ -111,16 +128,17 @@ figures there.
 | top detailed route | 0 violations | 16 after eight rounds, at one SRAM corner (r21: 11, r20: 406) | r25 |
 | partition global route overflow | 0 | 0 | r24 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r22: FAIL, 25 of 27) | r24b sign-off |
-| `signoff run`, `rre_top` | SIGNOFF PASS | no verdict: r25d's runs with `--only` fail `drc` and leave size, macros, LVS, electrical and slack open; `rtl`, routing, power, IR, clocks, SDC, constraints, exceptions, levels, goals and faults not reported | r25d sign-off |
+| `signoff run`, `rre_top` | SIGNOFF PASS | no verdict: cut off in the timing audits; ir failed, 7 checks open, 14 passed | r25e sign-off |
 | static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.54% on VSS | r24b sign-off |
+| static IR drop, `rre_top` | 1.75% | 6.35% on VDD, 6.60% on VSS (r25e without the VSS column at x = 475 um: 11.73%) | r25f sign-off |
 | partition detailed route | 0 violations | 0, and 0 after the ECO round | r24 |
 | partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r24b sign-off |
-| top DRC and LVS | clean | LVS: 4 shorts at the west descriptor SRAM's corner; DRC: M4.W.3 on 1,096 markers over the partitions' SRAM supply vias, on 290 of 1,450 windows | r25d sign-off |
+| top DRC and LVS | clean | LVS: 4 shorts at the west descriptor SRAM's corner; DRC: M4.W.3 on 1,096 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`) | r25e sign-off |
 | slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 296 ps (r22: 2 over, worst 343 ps) | r24b sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 200 pins over, worst 1,041 ps (r20b: 281, worst 611 ps) | r25d sign-off |
 | power, `rre_part` at TT, workload | reported | 44.99 mW | r24b sign-off |
 | SLVT share | at most 28% of cells | partition 9.7% routed; flat 9.1% of 260,273 cells | r24 own checks, r25 `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) | CI, r24 own checks |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r24 and r25e own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
@@ -168,9 +186,18 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   threshold-implant obstructions from r22's, with which r25's top was placed.
   The top must be placed again with the views of the partition that it is
   signed off with.
-- The top's `rtl` check has never finished. The check's own process held 40 GB
-  in r25 and 29 GB after 18 minutes in r25c, each time when the OOM killer
-  stopped it beside another run, so it needs the machine to itself.
+- The top's `rtl` check fails on the memory flops' names (`rre_top:rtl`). Its
+  memory is solved (8bf1a4f), and r25e's run of it ended after about 2.5
+  hours. The next top synthesis must name the flops of the arrays that it maps
+  as memories by word and bit.
+- The top's IR drop (`rre_top:ir`): a group of M9 straps under each bump pad
+  and a denser M8 are needed, in the next top run.
+- The top's DRC markers over the partitions are a `tool:` row. The check
+  takes the partitions' via arrays on their SRAMs' M4 rails for lone shapes,
+  which the partition's own runs over the same GDS do not. `make
+  drc-blackbox-markers` stands in: it holds every M4.W.3 marker of the top's
+  run to an M4 supply pin of an SRAM inside a partition, and fails on any
+  other. It covers only the 290 windows that the check draws.
 - r20b's `crossings` check found the 16 scan inputs into the partitions
   unlisted; they are now listed as a functional-mode crossing (commit
   c24a2e6), whose run passes.
@@ -180,7 +207,7 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   delay cells and 829 buffers after the tree (r21).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
-- One mutant survivor, `rtl/rre_ord_q.sv:644` (the staging link written every
+- One mutant survivor, `rtl/rre_ord_q.sv:646` (the staging link written every
   cycle), has no test. By reading it cannot change an output: the link it
   overwrites belongs to a write's last flit, which is never followed, or is
   rewritten by the next flit before the write is released. The sign-off's proof
@@ -191,11 +218,10 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - The bench's reset checks were shown to fail on three mutated RTL copies (data
   leaking during reset, a data bit tied to reset, the test-mode reset bypass
   removed), but those copies are not kept as cases in the repository.
-- The scan shift simulation of the whole top (20 chains, 52,990 flops) passed
-  once on the stitched netlist and takes about an hour, so CI runs the
-  partition's only, and it has not run on a routed top. The stitch ends no
-  chain on a synchronizer's first stage, but a flop fed straight from an input
-  port of another clock would not be seen.
+- The scan shift simulation of the whole top takes over an hour, so CI runs
+  the partition's only. It passed on r25's routed top (20 chains, 53,048
+  flops). The stitch ends no chain on a synchronizer's first stage, but a flop
+  fed straight from an input port of another clock would not be seen.
 - The flat checks: flat timing runs on real data (r25d, with r24's
   partition) and fails on the top's timing, as above. It lets through the 20
   chains' first SI pins, which the functional SDC leaves untimed, and only
