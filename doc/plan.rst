@@ -1074,10 +1074,14 @@ Grids:
   reach their M4 supply pins) and M6 straps, which are the partition's supply
   pins. The M6 straps are 0.288 um pairs at 8.64 um, the M5 straps 0.12 um
   pairs at 4.32 um.
-* Top: the same up to M6 in the band. Over the whole die an M8 and M9 mesh. M8
-  runs east and west over the partitions' M6 straps at twice their pitch, and
-  via stacks through M7 join the two where they overlap. M9 runs north and
-  south, 1.6 um wide, through the bump columns.
+* Top: the same up to M6 in the band, and M7 straps (0.544 um pairs at 10.8 um)
+  that join the band's and the partitions' M6 straps. Over the whole die an M8
+  and M9 mesh. M8 runs east and west in 2 um straps, VDD and VSS alternating
+  every 3 um, as full as its rules allow (M8.W.5, M8.S.8). M9 runs north and
+  south through the bump columns, five 2 um straps 3 um apart under each 16 um
+  pad, so that the pad feeds all five. The kit gives M8 and M9 about the same
+  resistance a square as M6 and M7; with a single 1.6 um M9 strap a column and
+  1.6 um M8 straps at 21.6 um, the top's drop was 6.4% (run r25f).
 
 The top is fed at the chip's bump sites on M9, on a 50 um grid with the columns
 alternating VDD and VSS (x = 25 + 50 i um, VDD for even i, y = 25 + 50 j um),

@@ -16,13 +16,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 carry power only, and the kit gives them the same resistance a square as M6 and M7
+# (r25f read 6.4% of drop on 1.6 um straps). M8 is as full as its rules allow: 2 um straps, the
+# widest M8.W.5 permits, 1 um apart (M8.S.8), VDD and VSS alternating every 3 um.
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+  -pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}] -offset 1.0
 
-# M9 runs through the bump columns at x = 25 + 50 i um, VDD on even columns. The offset places the
-# strap's centre line, counted from the core's edge.
-set m9_width 1.6
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2.0 - $core_margin}] -starts_with POWER
+# M9 runs through the bump columns at x = 25 + 50 i um, VDD on even columns: under each 16 um pad a
+# group of straps as wide as M9.W.5 allows, 3 um apart, so that the pad feeds all of them. Each call
+# lays one strap of every group. The offset places the strap's centre line, counted from the core's
+# edge; scripts/bump_sources.py puts the sign-off's feed points on the same straps.
+set m9_group_step [expr {$m9_strap_width + $m9_strap_spacing}]
+for {set index 0} {$index < $m9_group_straps} {incr index} {
+  set centre [expr {$bump_pitch / 2.0 + ($index - ($m9_group_straps - 1) / 2.0) * $m9_group_step}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \
+    -spacing [expr {$bump_pitch - $m9_strap_width}] -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$centre - $core_margin}] -starts_with POWER
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,7 +40,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default cuts above M6 break the via spacing rules, so their pitch is given.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# Three times the cut pitch of 0.114 um that passed the via rules: 36 cuts in each 2 x 2 um crossing,
+# against 289, keep the GDS small, and each crossing carries well under a milliampere.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.342 0.342}
 
 # SRAM GRID
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} \

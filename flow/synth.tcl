@@ -37,7 +37,19 @@ close $handle
 delete t:\$scopeinfo
 
 # COARSE
-synth -top $design -flatten -run :fine -noabc
+# synth's coarse script, step by step where a level keeps memory words apart: merged read ports make
+# wide words, whose flops leave synthesis named by the first word and a running bit
+# (u_dep_sb.lines[0]_reg[319]), which the sign-off's rtl check could not pair with the RTL's
+# registers (r25e). Kept apart, each flop is named by its word and bit (u_dep_sb.lines[31]_reg[9]).
+if {[info exists synth_memory_nowiden] && $synth_memory_nowiden} {
+  synth -top $design -flatten -run :coarse -noabc
+  foreach step {proc check flatten opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce
+                peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean} {
+    yosys {*}$step
+  }
+} else {
+  synth -top $design -flatten -run :fine -noabc
+}
 opt -purge
 tee -q -o $out/synth_arrays.txt stat t:\$mem_v2
 

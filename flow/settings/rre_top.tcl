@@ -3,6 +3,9 @@ set design rre_top
 set synth_blackboxes {rre_clock_gate rre_part}
 set clock_period_ps 909
 set clock_gate_min_flops 4
+# Memory words stay apart, so that every memory flop is named by its word and bit (flow/synth.tcl).
+# It costs 533 cells (57,045 against 56,512 in all).
+set synth_memory_nowiden 1
 
 # FLOORPLAN
 set die_width 496.84
@@ -33,6 +36,11 @@ set power_pin_layer M9
 set m5_strap_pitch 4.32
 set m6_strap_pitch 8.64
 set bump_pitch 50.0
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m9_strap_width 2.0
+set m9_strap_spacing 1.0
+set m9_group_straps 5                       ;# straps under each 16 um pad: 14 um from edge to edge
 
 # PLACEMENT
 set place_density 0.60
