@@ -23,15 +23,16 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_sp
   -pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}] -offset 1.0
 
 # M9 runs through the bump columns at x = 25 + 50 i um, VDD on even columns: under each 16 um pad a
-# group of straps as wide as M9.W.5 allows, 3 um apart, so that the pad feeds all of them. Each call
-# lays one strap of every group. The offset places the strap's centre line, counted from the core's
-# edge; scripts/bump_sources.py puts the sign-off's feed points on the same straps.
+# group of straps as wide as M9.W.5 allows, so that the pad feeds all of them. One call lays each
+# net's groups: pdngen kept only every other strap where each strap of a group had a call of its
+# own. The offset places the first strap's centre line, counted from the core's edge;
+# scripts/bump_sources.py puts the sign-off's feed points on the same straps.
 set m9_group_step [expr {$m9_strap_width + $m9_strap_spacing}]
-for {set index 0} {$index < $m9_group_straps} {incr index} {
-  set centre [expr {$bump_pitch / 2.0 + ($index - ($m9_group_straps - 1) / 2.0) * $m9_group_step}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \
-    -spacing [expr {$bump_pitch - $m9_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$centre - $core_margin}] -starts_with POWER
+foreach {net column} {VDD 0 VSS 1} {
+  set first [expr {$bump_pitch / 2.0 + $column * $bump_pitch - ($m9_group_straps - 1) / 2.0 * $m9_group_step}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$first - $core_margin}] \
+    -nets [lrepeat $m9_group_straps $net]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

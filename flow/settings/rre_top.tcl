@@ -39,7 +39,7 @@ set bump_pitch 50.0
 set m8_strap_width 2.0
 set m8_strap_spacing 1.0
 set m9_strap_width 2.0
-set m9_strap_spacing 1.0
+set m9_strap_spacing 1.0                      ;# M9.S.8 for straps over 1 um wide
 set m9_group_straps 5                       ;# straps under each 16 um pad: 14 um from edge to edge
 
 # PLACEMENT
