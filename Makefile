@@ -6,8 +6,9 @@ LEVEL ?= rre_part
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_MODE ?= func
 THREADS := 4
-# Detailed routing runs on more threads, pinned as well, since it is most of a run.
-ROUTE_THREADS := 8
+# Detailed routing runs on more threads, pinned as well, since it is most of a run. The top's route
+# took three hours on 8 (r25), and runs alone, so it takes 12.
+ROUTE_THREADS := $(if $(filter rre_top,$(LEVEL)),12,8)
 
 BUILD_DIR := build/$(LEVEL)
 PARTITION_DIR := build/rre_part

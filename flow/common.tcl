@@ -206,7 +206,7 @@ proc slew_violators {} {
 # more than split_um are first grouped, and each group gets its own buffer: r22's one buffer for 30
 # scan-enable loads left a load 64 um from it at 343 ps after the route. New nets have
 # no extracted wires, so the procedure works in one pass.
-proc mend_slew {limit_ps split_um buffer_cell} {
+proc mend_slew {limit_ps split_um buffer_cell {rounds 3}} {
   set_max_transition $limit_ps [current_design]
   set nets {}
   foreach pin [slew_violators] {
@@ -228,11 +228,14 @@ proc mend_slew {limit_ps split_um buffer_cell} {
       lassign [pin_location $load] x y
       set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+    set next [next_drive_size $cell]
+    set located {}
+    foreach load $loads {
+      lappend located [list $load {*}[pin_location $load]]
+    }
+    set groups {}
     if {$far > $split_um && [llength $loads]} {
-      set located {}
-      foreach load $loads {
-        lappend located [list $load {*}[pin_location $load]]
-      }
       # A net with few loads keeps one buffer, since one for each load leaves the long wires on the
       # driver (r22's ECO nets: 72 ps at a two-load driver against 139 with a buffer at each load,
       # placement estimate).
@@ -240,6 +243,12 @@ proc mend_slew {limit_ps split_um buffer_cell} {
       if {[llength $loads] > 4} {
         set groups [group_loads $located $split_um]
       }
+    } elseif {$next eq "" && [llength $loads] > 4} {
+      # A compact net whose driver has no larger size is halved until each group spans half the
+      # loads' extent: r29's routed partition left a BUFx12f with 78 loads within 36 um at 376 ps.
+      set groups [group_loads $located [expr {[load_extent $located] / 2.0}]]
+    }
+    if {[llength $groups]} {
       foreach group $groups {
         lassign [group_centre $group] x y
         set x [expr {($driver_x + $x) / 2.0}]
@@ -260,8 +269,6 @@ proc mend_slew {limit_ps split_um buffer_cell} {
       incr split
       continue
     }
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
-    set next [next_drive_size $cell]
     if {$next eq ""} {
       puts "slew: net $name: [get_name $cell] has no larger size, left"
       continue
@@ -270,6 +277,11 @@ proc mend_slew {limit_ps split_um buffer_cell} {
     incr resized
   }
   puts "slew: [llength [lsort -unique $nets]] nets over $limit_ps ps, $resized drivers resized, $split nets split"
+  # A resized driver is read again, so that a net still over the limit at the largest size is split
+  # (r29: the last round resized one driver to BUFx12f, whose net routed to 376 ps).
+  if {$resized > 0 && $rounds > 1} {
+    mend_slew $limit_ps $split_um $buffer_cell [expr {$rounds - 1}]
+  }
 }
 
 # Halves a list of {pin x y} across its longer side until each group spans at most span_um
@@ -290,6 +302,18 @@ proc group_loads {located span_um} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $span_um] \
     [group_loads [lrange $sorted $half end] $span_um]]
+}
+
+# Width plus height of the box round a list of {pin x y}.
+proc load_extent {located} {
+  set xs {}
+  set ys {}
+  foreach item $located {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc group_centre {group} {
