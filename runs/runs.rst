@@ -47,4 +47,6 @@ r26b  rre_top   global route         -329.1    -325,680    -139   66 (GR)       
 r25e  rre_top   sign-off, whole      -338.9    -353,178    -84    258 (GR)      16   r25 with r24's views; ir FAIL; cut off in the timing audits
 r25f  rre_top   sign-off, power, ir                                                  VSS bump column at x = 475 um; ir 6.35 % VDD, 6.60 % VSS
 r27   rre_top   global route         -393.6                -73    400 (GR)           clock layers from M5; M6 overflow 327; not kept
+r29   rre_part  threshold swap       +9.8      0           +8.3   0 (GR)        0    rebuilt from d7eedc0 (as r28); sign-off FAIL, electrical: one net at 376 ps
+r29b  rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        0    r29's ECO round again, slew split at the largest size; SIGNOFF PASS, 27 checks
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

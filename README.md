@@ -12,7 +12,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a hierarchy: the
 top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 (20 `fakeram7_64x256`, 2 `fakeram_256x64`, 4 `fakeram7_64x28`).
 
-![rre_part routed and filled (run r24)](doc/images/rre_part_routed.png)
+![rre_part routed and filled (run r29b)](doc/images/rre_part_routed.png)
 
 ![rre_top routed and filled (run r25), partitions as their abstracts](doc/images/rre_top_routed.png)
 
@@ -24,14 +24,20 @@ the records of runs that decided something.
 ## Status
 
 The first full pass (clock trees, routing, GDS and sign-off at both levels) has
-reached GDS at both levels. The partition is signed off: r24's sign-off run
-(r24b) ends in SIGNOFF PASS with all 27 checks, at +8.4 ps of setup at SS,
-+10.5 ps of hold at FF and a worst slew of 296 ps. r24 was placed again from
-global placement with a tie cell of its own for each tied output port, so no
-port shares a tie net. After the detailed route, an ECO round repairs setup,
-hold and slew on the extracted wires (a net with spread loads gets a buffer
-for each group of loads) and routes the partition again, and a threshold
-swap on the routed wires then adds setup and mends slew.
+reached GDS at both levels. The partition is signed off: r29b's sign-off run
+ends in SIGNOFF PASS with all 27 checks, at +12.6 ps of setup at SS, +9.8 ps
+of hold at FF and a worst slew of 292 ps (`runs/r29_part_rebuild.rst`). r29
+rebuilt the partition from committed files on a new machine; the same build
+in an earlier session read the same final slacks. Its sign-off failed
+`electrical` on one net of 78 loads at 376 ps, whose driver the ECO round had
+resized to the largest buffer without reading it again. Commit b6bf836 reads
+resized drivers again and splits such a net, and r29b ran the ECO round again
+from r29's route. The partition is placed with a tie cell of its own for each
+tied output port, so no port shares a tie net. After the detailed route, an
+ECO round repairs setup, hold and slew on the extracted wires (a net with
+spread loads gets a buffer for each group of loads) and routes the partition
+again, and a threshold swap on the routed wires then adds setup and mends
+slew.
 
 The top's last routed database is r25's: r23's global route on r22's early
 partition views, routed in eight rounds. The route left 16 violations at the
@@ -82,7 +88,8 @@ which cost 2,400 cells in synthesis and went back in 4622663.
 
 Function figures come from the sign-off runs of r19c on commit 310847c, of
 r22 on c5662d0, of r24b on ad843bd and of r25 and r25d (the top) on 9bbd219
-and 55c7fff, all with the RTL of 5eafe85, and of r25e (the top, cut off) on
+and 55c7fff, all with the RTL of 5eafe85, of r29b (the partition) on b6bf836,
+and of r25e (the top, cut off) on
 80ce95a with the RTL of 8bf1a4f and the pending rows of 4e9838c; r25f's IR
 figures come from 4e9838c. Layout figures come from the
 runs named in each row: r04 on commit 975216f, r07 on 1025ae6, r11 on f1ea8fc
@@ -96,8 +103,9 @@ round onward, whose stages equal 9bbd219's), r25 on 07bf5f8 (route) and
 9bbd219 (the stages after it, which pass through at the top), r26 on
 55c7fff and r26b on caf2faa (its earlier stages on the same flow, with two
 comments worded differently), r27 on 80ce95a with the RTL of 4622663 (the
-same RTL as f23cf08), through global route.
-`runs/signoff.csv` holds the figures of r24b's sign-off run for `rre_part`,
+same RTL as f23cf08), through global route, r29 on d7eedc0 (its partition
+flow equals c9a6a4e's) and r29b on b6bf836 (the ECO round onward).
+`runs/signoff.csv` holds the figures of r29b's sign-off run for `rre_part`,
 written by `signoff run --record`. No top run has reached its end to write
 figures there (r25e, run with `--record`, was cut off).
 
@@ -107,36 +115,36 @@ figures there (r25e, run with `--record`, was cut off).
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
-| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r24b sign-off |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r29b sign-off |
 | gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists; r20b: 23 of 24) | r25d sign-off |
-| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r24b sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r29b sign-off |
 | final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6; `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops | r25e sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r24b sign-off, `signoff --only mutants` |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +8.4 ps; hold +10.5 ps at FF (-22.8 ps before the ECO round; r22 +1.6 ps) | r24b sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r29b sign-off, `signoff --only mutants` |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps at FF (-14.1 ps before the ECO round; r29 +9.8 ps, r24 +8.4 ps) | r29b sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, global route | WNS 0 | -292.3 ps, TNS -315.4 ns; hold -153.4 ps at FF (neither repaired there; r23: -363.8 and -115.7 ps) | r26 |
 | core clock at SS, `rre_top`, routed and extracted | WNS 0 | -338.9 ps, TNS -353.2 ns; hold -83.7 ps at FF, output hold -36.4 ps (r24's partition views) | r25d sign-off |
 | flat timing across the hierarchy | WNS 0 | SS setup -512.4 ps, hold -53.2 ps; FF setup -159.4 ps, hold -97.8 ps (r24's partitions; r22's: -441.7, -56.2, -102.3, -102.8 ps) | r25d, `make flat-timing` |
 | partition clock latency at SS | 200 ps inside a partition | 225 to 345 ps from the port, routed (r19c: 241 to 353 ps) | r22 |
 | top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat with r24's partition, insertion 814 ps, skew 216 ps, partition pins at 363 to 495 ps (r25d) | r21, r25d `make clock-hierarchy` |
-| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 27.9 ps | r21, r24b sign-off |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r24b sign-off |
+| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 28.5 ps | r21, r29b sign-off |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r29b sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,619 with buffers and ties aside (r06: 56,332 in all) | r25d sign-off |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
 | top global route overflow (R9) | 0 | 58 after repair_design (71 before it) with cell-free channels at the descriptor SRAMs; r23: 258, r21: 155, all beside the west descriptor SRAM | r26, r23, r21 |
 | top detailed route | 0 violations | 16 after eight rounds, at one SRAM corner (r21: 11, r20: 406) | r25 |
-| partition global route overflow | 0 | 0 | r24 |
-| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r22: FAIL, 25 of 27) | r24b sign-off |
+| partition global route overflow | 0 | 0 | r29 |
+| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r29: FAIL on `electrical`, 26 of 27) | r29b sign-off |
 | `signoff run`, `rre_top` | SIGNOFF PASS | no verdict: cut off in the timing audits; ir failed, 7 checks open, 14 passed | r25e sign-off |
-| static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.54% on VSS | r24b sign-off |
+| static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.55% on VSS | r29b sign-off |
 | static IR drop, `rre_top` | 1.75% | 6.35% on VDD, 6.60% on VSS (r25e without the VSS column at x = 475 um: 11.73%) | r25f sign-off |
-| partition detailed route | 0 violations | 0, and 0 after the ECO round | r24 |
-| partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r24b sign-off |
+| partition detailed route | 0 violations | 0, and 0 after the ECO round | r29, r29b |
+| partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r29b sign-off |
 | top DRC and LVS | clean | LVS: 4 shorts at the west descriptor SRAM's corner; DRC: M4.W.3 on 1,096 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`) | r25e sign-off |
-| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 296 ps (r22: 2 over, worst 343 ps) | r24b sign-off |
+| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r29: 44 over, worst 376 ps) | r29b sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 200 pins over, worst 1,041 ps (r20b: 281, worst 611 ps) | r25d sign-off |
-| power, `rre_part` at TT, workload | reported | 44.99 mW | r24b sign-off |
+| power, `rre_part` at TT, workload | reported | 45.02 mW | r29b sign-off |
 | SLVT share | at most 28% of cells | partition 9.7% routed; flat 9.1% of 260,273 cells | r24 own checks, r25 `make vt-share` |
 | scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r24 and r25e own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
