@@ -75,5 +75,10 @@ verdict                         FAIL (electrical)     PASS, 27 checks
 ==============================  ====================  ====================
 
 The routed picture in ``doc/images/rre_part_routed.png`` is r29b's, drawn by
-``make LEVEL=rre_part routed-image``. The own checks (``make own-checks``) did
-not run on r29b in this session.
+``make LEVEL=rre_part routed-image``. The own checks on r29b (``make
+LEVEL=rre_part own-checks``) all pass::
+
+    scan shift: PASS (4 chains, 8577 flops, 2241 shift cycles)
+    vt share: PASS (SLVT 9.6% of 46715 cells in rre_part, limit 28%)
+    four state: PASS (21 ports known after reset where the interface requires it)
+    reset tree: PASS (every load of 4 asynchronously reset bits is a flop's D on the same clock)

@@ -145,8 +145,8 @@ figures there (r25e, run with `--record`, was cut off).
 | slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r29: 44 over, worst 376 ps) | r29b sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 200 pins over, worst 1,041 ps (r20b: 281, worst 611 ps) | r25d sign-off |
 | power, `rre_part` at TT, workload | reported | 45.02 mW | r29b sign-off |
-| SLVT share | at most 28% of cells | partition 9.7% routed; flat 9.1% of 260,273 cells | r24 own checks, r25 `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r24 and r25e own checks |
+| SLVT share | at most 28% of cells | partition 9.6% routed; flat 9.1% of 260,273 cells | r29b own checks, r25 `make vt-share` |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r25e own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
