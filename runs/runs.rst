@@ -49,4 +49,6 @@ r25f  rre_top   sign-off, power, ir                                             
 r27   rre_top   global route         -393.6                -73    400 (GR)           clock layers from M5; M6 overflow 327; not kept
 r29   rre_part  threshold swap       +9.8      0           +8.3   0 (GR)        0    rebuilt from d7eedc0 (as r28); sign-off FAIL, electrical: one net at 376 ps
 r29b  rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        0    r29's ECO round again, slew split at the largest size; SIGNOFF PASS, 27 checks
+r30   rre_top   final                -481.3    -508,415    -100   60 (GR)       0    new grid, word-named memories, r29's views; ir 2.66 %, LVS wells; --only runs
+r30b  rre_top   final                -481.3    -508,415    -100   60 (GR)       0    r30 filled under the pin channels; LVS items pass
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

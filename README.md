@@ -14,7 +14,7 @@ top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 
 ![rre_part routed and filled (run r29b)](doc/images/rre_part_routed.png)
 
-![rre_top routed and filled (run r25), partitions as their abstracts](doc/images/rre_top_routed.png)
+![rre_top routed and filled (run r30b), partitions as their abstracts](doc/images/rre_top_routed.png)
 
 The specification is `doc/plan.rst` (block plan, floorplan and clocking) and
 `doc/interface.rst` (ports and registers, the document to verify from). The
@@ -39,39 +39,31 @@ spread loads gets a buffer for each group of loads) and routes the partition
 again, and a threshold swap on the routed wires then adds setup and mends
 slew.
 
-The top's last routed database is r25's: r23's global route on r22's early
-partition views, routed in eight rounds. The route left 16 violations at the
-north-west corner of the west descriptor SRAM, where r21's 11 were, and no ECO
-mends them yet. Its timing is far from closed: setup misses by 339 ps and hold
-by 84 ps on its extracted wires. r25e, the top's first whole sign-off run in which every check before the
-timing audits ran to its end (r25's layout with r24's partition views), has no
-verdict: the machine was shut down four hours in, during the timing audits.
-Before that it had failed `ir` and left `size`, `lvs`, `electrical`, `slack`,
-`macros`, `rtl` and `drc` open, with 14 checks passed
-(`runs/r25e_top_signoff.rst`).
-Earlier whole runs were stopped for memory by the `rtl` check, whose plain read
-of the RTL took three link and counter tables for memories with a port for
-every row (10.3 million gates, over 31 GB). As packed arrays (commit 8bf1a4f)
-the read gives 483,000 cells. The check then ran to its end and fails on
-15,552 registers that it cannot pair: the flops of the arrays that synthesis
-maps as memories leave synthesis without word and bit in their names. The
-top's IR drop is 6.4% on VDD and 6.6% on VSS against 1.75% (r25f), since each
-bump column has a single 1.6 um M9 strap. The DRC markers over the partitions
-lie on the partitions' SRAM supply pins, which the top's check treats unlike
-its own SRAMs (a `tool:` row, with an own check standing in). The scan shift
-simulation passed on the routed top through all 20 chains.
+The top's last routed database is r30's (`runs/r30_top_grid.rst`), laid
+out again from synthesis with r29's partition views, whose LEF is r29b's. Its
+detailed route is clean in six rounds and 51 minutes on 12 threads; r25's had
+left 16 violations at the west descriptor SRAM's north-west corner, which the
+cell-free pin channels of r26 now keep clear. r30b fills the rows under those
+channels too (commit 9bf627a), and the top's `lvs`, `routing` and `macros`
+checks then pass their items. The new grid (five 2 um M9 straps under each
+bump pad, M8 every 3 um, with the sign-off's feed points on every strap under
+a pad, written by `scripts/bump_sources.py`) takes the static drop from 6.35% to 2.66% on VDD and
+2.71% on VSS, still over the top's 1.75%: each partition's current enters the
+grid at the partition's middle, along one M7 strap. Top synthesis now keeps
+memory words apart, so every memory flop carries its word and bit, which the
+`rtl` check needs to pair registers; `rtl` has not run on r30.
 
-r26 placed the top again with cell-free channels at the descriptor SRAMs' pin
-edges, which cut the global route's overflow from 258 to 58. Commit caf2faa
-then adds a bounded setup pass after the tree, a design-wide slew limit that
-reaches the partitions' input pins, and a refit of the partition taps' delay
-chains at global route. r26b ran those from r26's placement through global
-route and read 37 ps worse setup there than r26 (-329.1 against -292.3 ps),
-with the band's registers 94 ps later and the partition pins spread over 77
-ps again after the last route. Neither is routed in detail. r27 raised the
-clock layers' floor to M5, which held the trunk on M6 and kept the partition
-pins within 12 ps after the last route, but M6's overflow rose from 30 to 327
-and setup read -393.6 ps at global route, so the floor went back to M4.
+The top's timing is far from closed, and worse than r25's in setup: -481.3
+ps at SS on 4,359 endpoints, hold -99.9 ps at FF, and 284 pins over the slew
+limit (r30's sign-off checks). The tree is balanced on the placement estimate
+(band registers 540 to 590 ps), but on routed wires the band reaches 735 ps
+while the partition pins read 351 to 397 ps; the worst setup path has 163 ps
+of clock skew between two registers of the scoreboard. The top has no repair
+on routed wires yet. Flat timing across the boundary improved from -512.4 to
+-106.6 ps of setup. No whole top sign-off run has ended: r30's checks ran as
+runs with `--only`, which give no verdict. The top's scan shift simulation
+(about an hour) has not run on r30; it passed on r25's routed top through all
+20 chains.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -89,6 +81,7 @@ which cost 2,400 cells in synthesis and went back in 4622663.
 Function figures come from the sign-off runs of r19c on commit 310847c, of
 r22 on c5662d0, of r24b on ad843bd and of r25 and r25d (the top) on 9bbd219
 and 55c7fff, all with the RTL of 5eafe85, of r29b (the partition) on b6bf836,
+of r30 and r30b (the top, runs with `--only`) on b6bf836 and 9bf627a,
 and of r25e (the top, cut off) on
 80ce95a with the RTL of 8bf1a4f and the pending rows of 4e9838c; r25f's IR
 figures come from 4e9838c. Layout figures come from the
@@ -104,7 +97,8 @@ round onward, whose stages equal 9bbd219's), r25 on 07bf5f8 (route) and
 55c7fff and r26b on caf2faa (its earlier stages on the same flow, with two
 comments worded differently), r27 on 80ce95a with the RTL of 4622663 (the
 same RTL as f23cf08), through global route, r29 on d7eedc0 (its partition
-flow equals c9a6a4e's) and r29b on b6bf836 (the ECO round onward).
+flow equals c9a6a4e's), r29b on b6bf836 (the ECO round onward), r30 on
+b6bf836 (its top stages equal c9a6a4e's) and r30b on 9bf627a (fill onward).
 `runs/signoff.csv` holds the figures of r29b's sign-off run for `rre_part`,
 written by `signoff run --record`. No top run has reached its end to write
 figures there (r25e, run with `--record`, was cut off).
@@ -118,88 +112,77 @@ figures there (r25e, run with `--record`, was cut off).
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r29b sign-off |
 | gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists; r20b: 23 of 24) | r25d sign-off |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r29b sign-off |
-| final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6; `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops | r25e sign-off |
+| final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6; `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops (r25's netlist; not run on r30, whose memory flops carry word and bit) | r25e sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r29b sign-off, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps at FF (-14.1 ps before the ECO round; r29 +9.8 ps, r24 +8.4 ps) | r29b sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
-| core clock at SS, `rre_top`, global route | WNS 0 | -292.3 ps, TNS -315.4 ns; hold -153.4 ps at FF (neither repaired there; r23: -363.8 and -115.7 ps) | r26 |
-| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -338.9 ps, TNS -353.2 ns; hold -83.7 ps at FF, output hold -36.4 ps (r24's partition views) | r25d sign-off |
-| flat timing across the hierarchy | WNS 0 | SS setup -512.4 ps, hold -53.2 ps; FF setup -159.4 ps, hold -97.8 ps (r24's partitions; r22's: -441.7, -56.2, -102.3, -102.8 ps) | r25d, `make flat-timing` |
-| partition clock latency at SS | 200 ps inside a partition | 225 to 345 ps from the port, routed (r19c: 241 to 353 ps) | r22 |
-| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat with r24's partition, insertion 814 ps, skew 216 ps, partition pins at 363 to 495 ps (r25d) | r21, r25d `make clock-hierarchy` |
+| core clock at SS, `rre_top`, global route | WNS 0 | -356.6 ps, TNS -403.5 ns; hold -85.6 ps (neither repaired there; r26: -292.3 and -153.4 ps) | r30 |
+| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -481.3 ps, 4,359 endpoints; hold -99.9 ps at FF, output hold -7.6 ps (r25d: -338.9 and -83.7 ps) | r30 sign-off, `--only slack` |
+| flat timing across the hierarchy | WNS 0 | SS setup -481.3 ps (across the boundary -106.6 ps), hold -70.8 ps; FF setup -55.6 ps, hold -112.2 ps (r25d: -512.4, -53.2, -159.4, -97.8 ps) | r30, `make flat-timing` |
+| partition clock latency at SS | 200 ps inside a partition | 266.5 ps after the clk pin, flat (r22: 225 to 345 ps from the port) | r30 `make clock-hierarchy` |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat, insertion 735.5 ps, skew 154.3 ps, partition pins at 351 to 397 ps (r30; r25d: 814 ps, 216 ps, 363 to 495 ps) | r21, r30 `make clock-hierarchy` |
 | port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top -27.4 to +13.5 ps at SS (placement estimate); partition 28.5 ps | r21, r29b sign-off |
 | cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 | r29b sign-off |
-| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,619 with buffers and ties aside (r06: 56,332 in all) | r25d sign-off |
+| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,743 with buffers and ties aside, 57,045 in all (r25d: 52,619) | r30 sign-off |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
-| top global route overflow (R9) | 0 | 58 after repair_design (71 before it) with cell-free channels at the descriptor SRAMs; r23: 258, r21: 155, all beside the west descriptor SRAM | r26, r23, r21 |
-| top detailed route | 0 violations | 16 after eight rounds, at one SRAM corner (r21: 11, r20: 406) | r25 |
+| top global route overflow (R9) | 0 | 60 after the last route (49 at the first), most beside the west descriptor SRAM; r26: 58, r23: 258 | r30, r26, r23 |
+| top detailed route | 0 violations | 0 after six rounds (r25: 16 after eight) | r30 |
 | partition global route overflow | 0 | 0 | r29 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r29: FAIL on `electrical`, 26 of 27) | r29b sign-off |
-| `signoff run`, `rre_top` | SIGNOFF PASS | no verdict: cut off in the timing audits; ir failed, 7 checks open, 14 passed | r25e sign-off |
+| `signoff run`, `rre_top` | SIGNOFF PASS | no verdict: no whole run has ended (r25e cut off in the timing audits; r30 run as `--only` runs) | r25e, r30 |
 | static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.55% on VSS | r29b sign-off |
-| static IR drop, `rre_top` | 1.75% | 6.35% on VDD, 6.60% on VSS (r25e without the VSS column at x = 475 um: 11.73%) | r25f sign-off |
+| static IR drop, `rre_top` | 1.75% | 2.66% on VDD, 2.71% on VSS (r25f: 6.35% and 6.60%) | r30 sign-off, `--only power,ir` |
 | partition detailed route | 0 violations | 0, and 0 after the ECO round | r29, r29b |
 | partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r29b sign-off |
-| top DRC and LVS | clean | LVS: 4 shorts at the west descriptor SRAM's corner; DRC: M4.W.3 on 1,096 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`) | r25e sign-off |
+| top DRC and LVS | clean | LVS: every item passes (r30: 13 n-wells without a tap, mended by the fill of r30b); DRC: not ended on r30b; on r25's layout M4.W.3 on 1,096 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`) | r30b `--only lvs`, r25e sign-off |
 | slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r29: 44 over, worst 376 ps) | r29b sign-off |
-| slew at SS, `rre_top` | at most 320 ps | 200 pins over, worst 1,041 ps (r20b: 281, worst 611 ps) | r25d sign-off |
+| slew at SS, `rre_top` | at most 320 ps | 284 pins over, worst 483 ps (r25d: 200, worst 1,041 ps) | r30 sign-off, `--only electrical` |
 | power, `rre_part` at TT, workload | reported | 45.02 mW | r29b sign-off |
-| SLVT share | at most 28% of cells | partition 9.6% routed; flat 9.1% of 260,273 cells | r29b own checks, r25 `make vt-share` |
+| power, `rre_top` at TT, workload | reported | 239.76 mW, each partition at 45.02 mW | r30 sign-off, `--only power` |
+| SLVT share | at most 28% of cells | partition 9.6% routed; flat 10.3% of 257,732 cells | r29b own checks, r30 `make vt-share` |
 | scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r25e own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The top is routed, but not clean: r25's eight-round route left 16
-  violations at the north-west corner of the west descriptor SRAM (x 290 to
-  291 um, y 40 to 54 um), shorts on M2, M4 and M6 and spacing on M2 to M4,
-  where r21's 11 were. Its LVS reads four of those shorts as shorts between
-  top nets (r25 and r25d). The SRAM's address, enable and clock pins sit at
-  the top of that edge, and the ordering queue's cells were placed against
-  them. r26 keeps cells out of a 5 um channel along each descriptor SRAM's
-  pin edge and over its north edge (commit 55c7fff), which took the global
-  route's overflow from 258 to 58; 29 of its 41 markers are still at that
-  edge. r26 was not routed in detail.
+- The top routes clean (r30: six rounds, no violation) now that cell-free
+  channels keep the west descriptor SRAM's pin edge and north-west corner
+  clear (commit 55c7fff). Its global route still leaves 60 overflows, most at
+  that corner, which the detailed router clears.
 - The tied partition outputs no longer meet in the top's LVS (r25, with r22's
   partition, which gives each tied port its own tie cell).
-- Top timing is far from closed. r25d's sign-off (r25's layout with r24's
-  partition views) reads setup -338.9 ps at SS on 3,495 endpoints, hold
-  -83.7 ps at FF on the partitions' response data into `u_rsp_merge` and the
-  memory credits, output hold -36.4 ps at FF on memory ports that pass
-  straight from a partition, and -115.7 ps of shift-mode hold on `scan_in[17]`.
-  Over the failing setup paths, wire and repeaters take 368 ps of an average
-  path and clock skew 57 ps; the long nets dip into the band, where the SRAMs
-  and partitions leave few tracks, and the worst path crosses the band four
-  times between the line split and a staging bank. The top had no setup repair
-  after its tree and no ECO round on routed wires. Commit caf2faa adds a
-  bounded setup pass after the tree, which took the placement estimate from
-  -100.2 ps (r26) to -65.5 ps (r26b), but r26b's global route read -329.1
-  ps against r26's -292.3 ps. The top still has no ECO round.
-- Slew at the top: 200 pins over 320 ps at SS, worst 1,041 ps (r25d). The
-  partition's timing view has no `max_transition`, so repair never saw the
-  partitions' input pins (336 over 320 ps on r25's wires, up to 2.5 ns on the
-  broadcast bus). Commit caf2faa sets a design-wide limit of 320 ps before
-  `repair_design`, from the next top run on.
-- The top's clock: routed and flat, r25's insertion is 812 ps against the 595
-  ps cap and its partition pins 367 to 499 ps against 300 ps. The trunk's two
-  eastern segments were routed 231 and 204 um long for 124 um spans, on M4 and
-  M5 through the bus corridor, while the tree had balanced the taps on the
-  placement estimate. Global route now fits the taps' delay chains again on its
-  own estimate (caf2faa), but in r26b the full route that follows moved the
-  trunk again and the pins spread from 16 to 77 ps, so the trunk must be held
-  straight first. A straight trunk on M6 would take about 140 ps off
-  `u_part3`'s pin and is not tried yet.
-- r25d's `macros` check finds r24's partition LEF different in 12
-  threshold-implant obstructions from r22's, with which r25's top was placed.
-  The top must be placed again with the views of the partition that it is
-  signed off with.
-- The top's `rtl` check fails on the memory flops' names (`rre_top:rtl`). Its
-  memory is solved (8bf1a4f), and r25e's run of it ended after about 2.5
-  hours. The next top synthesis must name the flops of the arrays that it maps
-  as memories by word and bit.
-- The top's IR drop (`rre_top:ir`): a group of M9 straps under each bump pad
-  and a denser M8 are needed, in the next top run.
+- Top timing is far from closed. r30's sign-off checks read setup -481.3 ps at
+  SS on 4,359 endpoints, hold -99.9 ps at FF on the partitions' response
+  headers into `u_rsp_merge`, output hold -7.6 ps at FF on memory ports that
+  pass straight from a partition, and -129.8 ps of shift-mode hold on
+  `scan_in[17]`. The worst setup path, inside the scoreboard, has 163 ps of
+  clock skew between its two registers and a scan flop's output at 367 ps of
+  slew. The top has no setup repair on global-route or routed wires and no ECO
+  round; its bounded setup pass after the tree reached -71.2 ps on the
+  placement estimate, and global route read -356.6 ps.
+- Slew at the top: 284 pins over 320 ps at SS, worst 483 ps (r30), with the
+  design-wide limit before `repair_design` (caf2faa) in place (r25d: 200
+  pins, worst 1,041 ps).
+- The top's clock: the tree is balanced on the placement estimate (band
+  registers 540.6 to 590.5 ps at SS, partition pins 315 to 323 ps), but routed
+  and flat the band reaches 735.5 ps and the partition pins 351 to 397 ps
+  (r30; skew 154.3 ps against 100, insertion against the 595 ps cap). The
+  band's routed clock wires come out far slower than the estimate that the
+  tree was built on, and the taps' refit at global route does not follow the
+  band's registers. The next top run must balance the tree on routed or
+  global-route clock wires.
+- The top's `rtl` check failed on r25's netlist, whose memory flops it could
+  not pair (`rre_top:rtl`). From commit 420d2a0 the top's synthesis keeps
+  memory words apart, so each memory flop is named by its word and bit, for
+  533 more cells; r30 is built on it, but `rtl` has not run on r30 (about 2.5
+  hours, and it could not share the machine's memory with the route).
+- The top's IR drop (`rre_top:ir`): 2.66% on VDD and 2.71% on VSS against
+  1.75% with the new grid (r30). In the check's current file each
+  partition's current enters its M6 straps at the partition's middle and
+  reaches the grid along one M7 strap; an M7 grid denser over each partition's
+  middle is the next step, and how the check spreads a hardened block's
+  current is to be read first.
 - The top's DRC markers over the partitions are a `tool:` row. The check
   takes the partitions' via arrays on their SRAMs' M4 rails for lone shapes,
   which the partition's own runs over the same GDS do not. `make
@@ -209,10 +192,10 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
 - r20b's `crossings` check found the 16 scan inputs into the partitions
   unlisted; they are now listed as a functional-mode crossing (commit
   c24a2e6), whose run passes.
-- The partition's insertion delay is 225 to 345 ps from its pin at SS
-  (r22), over the plan's 200 ps.
-- Hold at the top needs a delay cell on most rx inputs and scan hops: 3,730
-  delay cells and 829 buffers after the tree (r21).
+- The partition's insertion delay is 266.5 ps from its pin at SS, flat (r30
+  with r29b), over the plan's 200 ps.
+- Hold at the top needs a delay cell on most rx inputs and scan hops: 3,734
+  delay cells and 644 buffers after the tree (r30).
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
 - One mutant survivor, `rtl/rre_ord_q.sv:646` (the staging link written every
@@ -241,11 +224,12 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   partition routes, but their clock latency comes from estimated wires. r22's
   read 213 ps against 246 ps in its routed view, so a top tree built on them
   puts the partition pins about 33 ps later than the final views need.
-- The slew repair in the partition's ECO round works in one pass, since the
-  nets it makes are extracted only after the next route. The threshold step
-  then gives the drivers of pins over 310 ps on the routed wires a faster
-  threshold, but it cannot split a net. The threshold swap assumes that the
-  flavours' GDS cells match their LEF pins, which the sign-off's LVS checks.
+- The slew repair in the partition's ECO round reads the nets it resized again
+  (commit b6bf836), but the nets it makes are extracted only after the next
+  route. The threshold step then gives the drivers of pins over 310 ps on the
+  routed wires a faster threshold, but it cannot split a net. The threshold
+  swap assumes that the flavours' GDS cells match their LEF pins, which the
+  sign-off's LVS checks.
 
 ## Building and testing
 
@@ -261,9 +245,9 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 26 minutes on this machine while
-the top's sign-off ran beside it (from a clean clone of caf2faa, 23 of 23 steps
-passed in 1,549 s; later commits change documents only). Other targets:
+through a partition. A whole `make check` took 11 minutes on this machine,
+niced beside a sign-off run (from a clean clone of 9bf627a, 24 of 24 steps
+passed in 655 s; later commits change documents and `signoff/pending` only). Other targets:
 
 | target | does |
 |---|---|
