@@ -87,7 +87,10 @@ one M7 strap and the M6 straps that it crosses, which is where the drop
 gathers. Two ways on are open: an M7 grid denser over each partition's middle
 column, or a reading of how the check spreads a hardened block's current, if
 it is taken as a point load on each supply strap rather than spread over the
-partition. Neither is done.
+partition. Neither is done. Each M6 to M7 crossing has one via array of 3 x 2
+cuts (``via6_7_544_288_3_2_340_80``, from the cut pitch of 0.34 x 0.08 um that
+the via spacing rules asked for), so at 2.0 to 2.3 mA a crossing and the
+platform's 8.2 ohm a V6 cut the vias alone take about 3 mV of the drop.
 
 Own checks on r30
 -----------------
