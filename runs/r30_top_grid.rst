@@ -135,8 +135,24 @@ build/rre_top_b/vt.odb gds routed-image``); the final slacks are r30's
                   and no device was extracted
 
 Every LVS item passes, the wells among them, so the ``rre_top:lvs`` row is
-removed. ``routing`` (in the same run) and ``drc`` (``--only drc -j 8``, the
-``tool:`` row tried again) on r30b had not ended when this record was written.
+removed. ``routing`` passes in the same run (6 of 6, 971 s). ``drc`` on r30b
+(``--only drc -j 8``, the ``tool:`` row tried again, 2,195 s)::
+
+    OPEN  drc          3 of 4 items passed, 2195 s
+            fail rule/M4.W.3: 976 of 'M4 vertical width may not be an even integer multiple of
+                 its minimum width' at (396.43, 187.73) in rre_top, ... and 973 more
+            note: the deck ran on 290 of the die's 1450 windows; --seed draws others
+            note: 316539 markers lie in 17 rules that stock blocks break too, and are not judged
+
+``make drc-blackbox-markers`` on its markers::
+
+    976 M4.W.3 markers; 976 on a supply pin of fakeram7_64x256, fakeram7_64x28 inside 4
+    rre_part blocks; 0 elsewhere
+    drc black-box markers: PASS
+
+So the row stays a ``tool:`` row: the check reads the partitions' SRAM supply
+rails as it did on r25's layout (1,096 markers), and no other judged rule
+fails, the new M8 and M9 grid included.
 
 ==============================  ====================  ====================
 figure                          r25 / r25d            r30

@@ -135,7 +135,7 @@ figures there (r25e, run with `--record`, was cut off).
 | static IR drop, `rre_top` | 1.75% | 2.66% on VDD, 2.71% on VSS (r25f: 6.35% and 6.60%) | r30 sign-off, `--only power,ir` |
 | partition detailed route | 0 violations | 0, and 0 after the ECO round | r29, r29b |
 | partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r29b sign-off |
-| top DRC and LVS | clean | LVS: every item passes (r30: 13 n-wells without a tap, mended by the fill of r30b); DRC: not ended on r30b; on r25's layout M4.W.3 on 1,096 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`) | r30b `--only lvs`, r25e sign-off |
+| top DRC and LVS | clean | LVS: every item passes (r30: 13 n-wells without a tap, mended by the fill of r30b); DRC: M4.W.3 on 976 markers, on 290 of 1,450 windows, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`), a `tool:` row; no other judged rule fails | r30b `--only lvs,routing` and `--only drc` |
 | slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r29: 44 over, worst 376 ps) | r29b sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 284 pins over, worst 483 ps (r25d: 200, worst 1,041 ps) | r30 sign-off, `--only electrical` |
 | power, `rre_part` at TT, workload | reported | 45.02 mW | r29b sign-off |
@@ -188,7 +188,8 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   which the partition's own runs over the same GDS do not. `make
   drc-blackbox-markers` stands in: it holds every M4.W.3 marker of the top's
   run to an M4 supply pin of an SRAM inside a partition, and fails on any
-  other. It covers only the 290 windows that the check draws.
+  other. It covers only the 290 windows that the check draws. Tried again on
+  r30b: 976 markers, all on such pins.
 - r20b's `crossings` check found the 16 scan inputs into the partitions
   unlisted; they are now listed as a functional-mode crossing (commit
   c24a2e6), whose run passes.
