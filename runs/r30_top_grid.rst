@@ -150,7 +150,30 @@ removed. ``routing`` passes in the same run (6 of 6, 971 s). ``drc`` on r30b
     rre_part blocks; 0 elsewhere
     drc black-box markers: PASS
 
-So the row stays a ``tool:`` row: the check reads the partitions' SRAM supply
+A further run on r30b, ``--only
+structure,equiv,placement,crossings,grid,parasitics,corners,gatesim -j 6``::
+
+    PASS  structure 7 of 7, equiv 6 of 6, placement 4 of 4, crossings 7 of 7, grid 7 of 7,
+          parasitics 3 of 3, corners 11 of 11
+    FAIL  gatesim      12 of 24 items passed, 548 s
+            fail synth/test=workload: fails from seed2: %Error: rre_part_lreq.sv:239: Assertion
+                 failed in rre_tb.dut.u_u_part0.u_lreq (and the same for the other 11 synth items)
+
+The assertion (a beat that is not a line's first, with no line open) fires
+3.0 ns in, right after reset, in every item on the synthesized netlist, while
+the 12 items on the final netlist pass. To find the cause, the same check ran
+on the same final netlist with the synthesis of the same RTL without
+``memory -nowiden`` (this session's first top synthesis, before 420d2a0)::
+
+    PASS  gatesim      24 of 24 items passed, 402 s
+
+So the word-named memories of 420d2a0 are the cause. The failure is listed
+(``rre_top:gatesim``) and not read further yet. The top's scan shift
+simulation passes on r30b::
+
+    scan shift: PASS (20 chains, 53048 flops, 6323 shift cycles)
+
+So the drc row stays a ``tool:`` row: the check reads the partitions' SRAM supply
 rails as it did on r25's layout (1,096 markers), and no other judged rule
 fails, the new M8 and M9 grid included.
 

@@ -62,8 +62,12 @@ of clock skew between two registers of the scoreboard. The top has no repair
 on routed wires yet. Flat timing across the boundary improved from -512.4 to
 -106.6 ps of setup. No whole top sign-off run has ended: r30's checks ran as
 runs with `--only`, which give no verdict. The top's scan shift simulation
-(about an hour) has not run on r30; it passed on r25's routed top through all
-20 chains.
+passes on r30b through all 20 chains (53,048 flops). The gate-level bench
+fails on r30's synthesized netlist (`rre_top:gatesim`): every item fails from
+its second seed with a partition assertion right after reset, while every
+item on the final netlist passes, and the synthesis without `memory -nowiden`
+passes all 24 on the same final netlist. The word-named memories of 420d2a0
+are the cause, and the failure is not read further yet.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -110,9 +114,9 @@ figures there (r25e, run with `--record`, was cut off).
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r29b sign-off |
-| gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists; r20b: 23 of 24) | r25d sign-off |
+| gate-level bench, `rre_top` | all pass | 12 of 24: all 12 on the final netlist pass, all 12 on the synthesized netlist fail from their second seed (r25d: 24 of 24) | r30b `--only gatesim` |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r29b sign-off |
-| final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6; `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops (r25's netlist; not run on r30, whose memory flops carry word and bit) | r25e sign-off |
+| final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6 (r30b); `rtl` 4 of 6: 1,513 of 3,231 register next states differ through 15,552 unpaired memory flops (r25's netlist; not run on r30, whose memory flops carry word and bit) | r25e sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r29b sign-off, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps at FF (-14.1 ps before the ECO round; r29 +9.8 ps, r24 +8.4 ps) | r29b sign-off |
@@ -141,7 +145,7 @@ figures there (r25e, run with `--record`, was cut off).
 | power, `rre_part` at TT, workload | reported | 45.02 mW | r29b sign-off |
 | power, `rre_top` at TT, workload | reported | 239.76 mW, each partition at 45.02 mW | r30 sign-off, `--only power` |
 | SLVT share | at most 28% of cells | partition 9.6% routed; flat 10.3% of 257,732 cells | r29b own checks, r30 `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r25e own checks |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r30b own checks |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
@@ -172,6 +176,12 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   tree was built on, and the taps' refit at global route does not follow the
   band's registers. The next top run must balance the tree on routed or
   global-route clock wires.
+- The gate-level bench fails on the top's synthesized netlist since 420d2a0
+  (`rre_top:gatesim`, r30b): all 12 items fail from their second seed at
+  `rre_part_lreq.sv:239` (a beat that is not a line's first reaches `u_part0`
+  with no line open) 3 ns in, right after reset. The final netlist, made from
+  the same synthesis, passes all 12, and the synthesis without `memory
+  -nowiden` passes all 24. Not read further yet.
 - The top's `rtl` check failed on r25's netlist, whose memory flops it could
   not pair (`rre_top:rtl`). From commit 420d2a0 the top's synthesis keeps
   memory words apart, so each memory flop is named by its word and bit, for
