@@ -45,13 +45,36 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK
+# A level whose tree was balanced on the placement estimate sets its delay chains again on the
+# extracted arrivals (flow/clock_balance.tcl).
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  source flow/clock_balance.tcl
+  set partition_taps {}
+  foreach inst [instances_of $partition_master] {
+    set driver [[[$inst findITerm $clock_port] getNet] getFirstOutput]
+    lappend partition_taps [[$driver getInst] getName] [$inst getName]
+  }
+  set latency [balance_view_latency $partition_views/rre_part_slow.lib]
+  set register_net [[[$block findInst clk_registers] findITerm Y] getNet]
+  utl::teeFileBegin $reports/eco_clock.txt
+  puts "partition latency from its view: [format %.1f $latency] ps"
+  foreach line [balance_top_clock [$register_net getName] $partition_taps $latency $clock_delay_buffer \
+      $clock_delay_step_ps] {
+    puts $line
+  }
+  utl::teeFileEnd
+}
+
 # REPAIR
 # Setup is mended by cell size and threshold only. New buffers would need a tree built from the
 # global routes, which the rebuilt route does not give for every net (RSZ-0074, r15e), and moves
 # that rewire cells in place (buffer removal, pin swaps, gate clones) are left out as well.
 if {![info exists eco_setup] || $eco_setup} {
+  # A level with many failing endpoints bounds the pass (eco_setup_bounds).
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -skip_buffering \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose \
+    {*}[expr {[info exists eco_setup_bounds] ? $eco_setup_bounds : {}}]
 }
 # Slew is read on the same wires, before the hold repair and again after its buffers. After r17b's
 # round, sign-off read 6 pins over 320 ps at SS on three long nets, which the round had left alone.
@@ -84,6 +107,18 @@ foreach inst $unchanged {
 set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations after the ECO round"
+}
+utl::teeFileBegin $reports/eco_timing.txt
+puts "after the repair, on the extracted wires of the first route (new nets without wires)"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+utl::teeFileEnd
+# The repaired placement is kept, and ECO_REPAIR_ONLY stops there to judge a round before its route.
+save_stage eco_placed.odb
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+  exit
 }
 
 # The detailed router keeps a net's old wires beside its new ones: with only the changed nets

@@ -41,7 +41,8 @@ report_worst_slack -min -digits 1
 utl::teeFileEnd
 
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -verbose
+repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -verbose \
+  {*}[expr {[info exists vt_setup_bounds] ? $vt_setup_bounds : {}}]
 
 # SLEW ON THE ROUTED WIRES
 # The ECO round mends slew on the wires from before its route, which moves a few pins past the

@@ -133,6 +133,26 @@ set grt_hold_repair 0
 set detail_route_iterations 64
 set partition_edge_strip 1.08                ;# um, the partition's core margin
 
+# ECO ROUND
+# One round of repair on the extracted wires after the route, which is then routed again (eco.tcl).
+# On r30's routed wires setup read -481.3 ps at SS, 163 ps of it the band's clock skew, and a scan
+# flop drove 28.9 fF at 367 ps of slew on the worst path.
+set eco_round 1
+# The delay chains ahead of the band's leaves and the partition taps are set again on the extracted
+# arrivals (flow/clock_balance.tcl): r30's leaves read 632 to 699 ps, the partition pins 353 to 400.
+set eco_clock_balance 1
+# 4,359 endpoints failed setup at SS on r30's wires. Over all of them the sizing pass had not ended after
+# 470 moves (20 minutes); it works on the worst 5%.
+set eco_setup_bounds {-repair_tns 5}
+set eco_hold_margin 5.0                    ;# ps
+set eco_slew_limit 290.0                   ;# ps, as at the partition
+set eco_slew_split 60.0                    ;# um
+set eco_slew_buffer BUFx12f_ASAP7_75t_R
+# Threshold swap on the routed wires after the round (vt_swap.tcl), bounded as the round is.
+set vt_setup_margin 5.0                    ;# ps
+set vt_setup_bounds {-repair_tns 5}
+set vt_slew_limit 310.0                    ;# ps, 10 under the library's limit
+
 # FILL AND VIEWS
 # The filler placer wants a filler of each threshold flavour, whose implants differ (DPL-0050).
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
