@@ -108,7 +108,7 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations after the ECO round"
 }
-utl::teeFileBegin $reports/eco_timing.txt
+utl::teeFileAppendBegin $reports/eco_timing.txt
 puts "after the repair, on the extracted wires of the first route (new nets without wires)"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

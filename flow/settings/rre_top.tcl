@@ -141,16 +141,18 @@ set eco_round 1
 # The delay chains ahead of the band's leaves and the partition taps are set again on the extracted
 # arrivals (flow/clock_balance.tcl): r30's leaves read 632 to 699 ps, the partition pins 353 to 400.
 set eco_clock_balance 1
-# 4,359 endpoints failed setup at SS on r30's wires. Over all of them the sizing pass had not ended after
-# 470 moves (20 minutes); it works on the worst 5%.
-set eco_setup_bounds {-repair_tns 5}
+# 4,359 endpoints failed setup at SS on r30's wires. The sizing pass was stopped after 470 moves over
+# all of them and after 1,050 moves over the worst 5%, its worst slack held at -251.6 and -242.4 ps
+# for the last several hundred (r31's first tries); it works on the worst endpoint, bounded as the
+# tree's pass is.
+set eco_setup_bounds {-repair_tns 0 -max_iterations 60}
 set eco_hold_margin 5.0                    ;# ps
 set eco_slew_limit 290.0                   ;# ps, as at the partition
 set eco_slew_split 60.0                    ;# um
 set eco_slew_buffer BUFx12f_ASAP7_75t_R
 # Threshold swap on the routed wires after the round (vt_swap.tcl), bounded as the round is.
 set vt_setup_margin 5.0                    ;# ps
-set vt_setup_bounds {-repair_tns 5}
+set vt_setup_bounds {-repair_tns 0 -max_iterations 60}
 set vt_slew_limit 310.0                    ;# ps, 10 under the library's limit
 
 # FILL AND VIEWS
