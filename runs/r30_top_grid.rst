@@ -194,8 +194,76 @@ partition pins at SS, flat      363 to 495 ps         351 to 397 ps
 flat crossing setup at SS       -512.4 ps             -106.6 ps
 ==============================  ====================  ====================
 
-Not run on r30: ``rtl`` (about 2.5 hours in r25e, and it could not share the
-machine's memory with the route), ``drc``, ``equiv``, ``gatesim``,
-``crossings``, the timing audits and the whole run that gives a verdict.
-Whether the word-named memory flops pair with the RTL is therefore not known
-yet.
+The ``--only`` runs above left out ``rtl``, the timing audits and the whole
+run that gives a verdict; r30c below ran them.
+
+r30c: the whole sign-off run on r30
+-----------------------------------
+
+``signoff run signoff/rre_top.toml -j 8 -D build=build/rre_top --record`` on
+commit 9fec37f, beside short runs of the same session and, from its 27th
+minute, beside r31's ECO round (whose first route the kernel's OOM killer
+stopped, see r31). Its
+build folder holds r30's layout, not r30b's (r30b's fill is in
+``build/rre_top_b``), so its ``lvs`` reads r30's 13 n-wells without a tap,
+which r30b's fill mended. It ended in 5,548 s, the first whole top run to
+reach its end (r25e and r21 were cut off). ``runs/signoff.csv`` holds its 16
+figures for ``rre_top``. Excerpt::
+
+    PASS  lock, design (14 of 14), bench (16 of 16), structure (7 of 7), equiv (6 of 6),
+          crossings (7 of 7), coverage (4 of 4), mutants (2 of 2), placement (4 of 4),
+          grid (7 of 7), power (4 of 4), parasitics (3 of 3), corners (11 of 11),
+          macros (15 of 15), exceptions (3 of 3), constrained (19 of 19), sdc (21 of 21),
+          routing (6 of 6), levels, goals
+    OPEN  size         1 of 2 items passed, 40 s (52743 cells, at most 51000)
+    OPEN  gatesim      12 of 24 items passed, 733 s (synth items from seed2: rre_part_lreq.sv:239)
+    FAIL  lvs          6 of 7 items passed, 1012 s
+            fail wells: 13 n-wells reach no tap (fill every row): 328.185,44.55 um, ...
+    OPEN  electrical   6 of 13 items passed, 1210 s (284 pins over 320 ps at SS; port_buffers)
+    OPEN  slack        31 of 42 items passed, 1212 s (setup -481.3 ps at SS, hold -99.9 ps at FF)
+    OPEN  drc          3 of 4 items passed, 3246 s (976 M4.W.3 markers, the tool: row)
+    OPEN  ir           0 of 2 items passed, 4590 s (2.6603 % VDD, 2.7126 % VSS)
+    FAIL  clocks       11 of 16 items passed, 5062 s
+            fail port_skew/func/SS/clk: 0.066562 ns (at most 0.04545), flit_data_reg[5]/CLK
+                 at 0.6888, mean 0.6222; 1 of 549 port registers over (TT +71.4, FF +73.9 ps)
+            fail slew/func/TT: 125.62 ps (at most 60), u_apb_regs.hold_wdata_reg[6]/CLK;
+                 20 of 18744 pins over (shift mode the same)
+    FAIL  rtl          6 of 7 items passed, 5191 s
+            fail pending/*: nothing fails under the pending row rre_top:rtl: remove the row
+            note: compared only with scan_en = 0, test_mode = 0
+    SIGNOFF FAIL rre_top (not signed off): 20 passed; failed: rtl, lvs, clocks; open: gatesim,
+          size, ir, drc, slack, electrical
+
+``rtl`` now pairs every register: with the memory words kept apart (420d2a0)
+the netlist's memory flops carry their word and bit, and each item of the
+check passes, so the ``rre_top:rtl`` row goes. ``clocks`` had not run on the
+top since r25e was cut off: the port register ``flit_data_reg[5]`` sits 66.6
+ps after the mean at SS (the bar is 45.45 ps), and 20 clock pins of the APB
+registers see up to 125.6 ps of slew at TT against 60 ps, both listed as
+``rre_top:clocks``.
+
+The gate-level failure read
+---------------------------
+
+``rre_top:gatesim`` is not the synthesis. The two bench binaries that the
+sign-off had built, on r30's synthesized netlist and on the one synthesized
+without ``memory -nowiden``, ran the ``apb`` test at seeds 1 to 48
+(``+verilator+rand+reset+2``). The new netlist failed at seed 2 and the old one
+at seeds 33, 42 and 46, each time at ``rre_part_lreq.sv:239`` 2 to 3 ns in.
+With random start states, the reset synchronizer's two stages without reset
+and the partition reset registers (the top's ``part_rst_n`` and the
+partition's own ``rst`` register) pass random values for the first few edges
+after ``rst_n`` falls, so a partition's ``rst`` can rise for an edge and fall
+again before the real reset arrives. That set the checks' ``reset_seen`` flag,
+and the assertion then judged a random state. The synthesis only moved the
+random states between flops. Commit c3fec59 makes the flag wait, in
+simulation, for a reset held for eight edges in a row; under ``SYNTHESIS``
+the RTL reads as before, and both levels' synthesized netlists are
+byte-identical to the built ones (``make synth`` for each level into scratch
+folders, compared with ``cmp``). ``--only gatesim`` on r30's netlists with that
+RTL::
+
+    FAIL  gatesim      24 of 25 items passed, 563 s
+            fail pending/*: nothing fails under the pending row rre_top:gatesim: remove the row
+
+All 24 bench items pass, and the row is removed.

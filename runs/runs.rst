@@ -51,4 +51,5 @@ r29   rre_part  threshold swap       +9.8      0           +8.3   0 (GR)        
 r29b  rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        0    r29's ECO round again, slew split at the largest size; SIGNOFF PASS, 27 checks
 r30   rre_top   final                -481.3    -508,415    -100   60 (GR)       0    new grid, word-named memories, r29's views; ir 2.66 %, LVS wells; --only runs
 r30b  rre_top   final                -481.3    -508,415    -100   60 (GR)       0    r30 filled under the pin channels; LVS items pass
+r30c  rre_top   sign-off, whole      -481.3    -508,415    -100   60 (GR)       0    r30's layout; SIGNOFF FAIL: rtl (pending row only), lvs wells, clocks; 20 passed
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================
