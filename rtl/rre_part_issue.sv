@@ -319,29 +319,12 @@ module rre_part_issue
     mem_req_data <= beat;
   end
 
-  // Checks wait for the first reset, since a gate-level run starts from random states. Until the
-  // reset synchronizer's stages and the partition reset registers have been through a few edges,
-  // their random states can raise rst for an edge or two and drop it again, so in simulation only a
-  // reset held for RESET_SEEN_EDGES edges in a row counts. Synthesis drops the checks, and reads
-  // the flag as it did before, so that the netlists stay as built.
+  // Checks wait for the first reset, since a gate-level run starts from random states.
   bit reset_seen = 1'b0;
 
-`ifdef SYNTHESIS
   always_ff @(posedge clk)
     if (rst)
       reset_seen <= 1'b1;
-`else
-  localparam int unsigned RESET_SEEN_EDGES = 8;
-  int unsigned reset_edges = 0;
-
-  always_ff @(posedge clk)
-    if (!rst)
-      reset_edges <= 0;
-    else if (reset_edges + 1 < RESET_SEEN_EDGES)
-      reset_edges <= reset_edges + 1;
-    else
-      reset_seen <= 1'b1;
-`endif
 
   always_ff @(posedge clk) begin
     if (!rst && reset_seen) begin
