@@ -78,8 +78,11 @@ foreach inst [$block getInsts] {
   set old [dict get $before $name]
   set new [$inst getMaster]
   if {$old ne $new} {
+    # A bounded pass can also size a cell up (r31: AND2x2 to AND2x4 among 863 swaps), which the route
+    # would not fit: such a change is left out of the routed copy below.
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      error "$name changed outline: [$old getName] to [$new getName]"
+      puts "threshold swap: $name changed outline, [$old getName] to [$new getName], left out"
+      continue
     }
     lappend swaps $name [$new getName]
   }

@@ -152,7 +152,7 @@ set eco_slew_split 60.0                    ;# um
 set eco_slew_buffer BUFx12f_ASAP7_75t_R
 # Threshold swap on the routed wires after the round (vt_swap.tcl), bounded as the round is.
 set vt_setup_margin 5.0                    ;# ps
-set vt_setup_bounds {-repair_tns 0 -max_iterations 60}
+set vt_setup_bounds {-repair_tns 0 -max_iterations 60 -skip_pin_swap -skip_last_gasp}
 set vt_slew_limit 310.0                    ;# ps, 10 under the library's limit
 
 # FILL AND VIEWS
