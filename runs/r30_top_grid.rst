@@ -256,14 +256,14 @@ partition's own ``rst`` register) pass random values for the first few edges
 after ``rst_n`` falls, so a partition's ``rst`` can rise for an edge and fall
 again before the real reset arrives. That set the checks' ``reset_seen`` flag,
 and the assertion then judged a random state. The synthesis only moved the
-random states between flops. Commit c3fec59 makes the flag wait, in
-simulation, for a reset held for eight edges in a row; under ``SYNTHESIS``
-the RTL reads as before, and both levels' synthesized netlists are
-byte-identical to the built ones (``make synth`` for each level into scratch
-folders, compared with ``cmp``). ``--only gatesim`` on r30's netlists with that
-RTL::
-
-    FAIL  gatesim      24 of 25 items passed, 563 s
-            fail pending/*: nothing fails under the pending row rre_top:gatesim: remove the row
-
-All 24 bench items pass, and the row is removed.
+random states between flops. Commit c3fec59 made the flag wait, in simulation,
+for a reset held for eight edges in a row, and ``--only gatesim`` on r30's
+netlists with that RTL passed all 24 bench items. But the RTL change also
+changes what synthesis reads: written plainly, the partition's synthesized
+netlist moved from 35,216 to 35,142 cells (the same flops), so the hardened
+r29b would no longer rebuild from the commit; kept out of synthesis by
+```ifdef SYNTHESIS``, both levels' netlists were byte-identical to the built
+ones (``cmp``), but the sign-off's ``design`` check then fails
+``rtl/tool_switches`` on the five switches. Commit 4d2720f therefore goes
+back to the RTL of 9fec37f, and ``rre_top:gatesim`` is listed again with its
+cause; the guard waits for the partition's next build.

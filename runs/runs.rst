@@ -52,4 +52,5 @@ r29b  rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        
 r30   rre_top   final                -481.3    -508,415    -100   60 (GR)       0    new grid, word-named memories, r29's views; ir 2.66 %, LVS wells; --only runs
 r30b  rre_top   final                -481.3    -508,415    -100   60 (GR)       0    r30 filled under the pin channels; LVS items pass
 r30c  rre_top   sign-off, whole      -481.3    -508,415    -100   60 (GR)       0    r30's layout; SIGNOFF FAIL: rtl (pending row only), lvs wells, clocks; 20 passed
+r31   rre_top   final                -283.7    -384,634    -58    39 regions    0    r30's route through the ECO round (clock chains set again, 5,121 hold buffers) and the threshold swap
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================
