@@ -125,6 +125,54 @@ FLAT_TOP_SPEF=build/rre_top_r31/final.spef`` (r29b's partition), excerpt::
 simulation did not run on r31 (about an hour at the top); the round adds no
 scan flop and changes no chain's order, but its hold buffers lie on scan hops.
 
+Sign-off run on r31
+-------------------
+
+``signoff run signoff/rre_top.toml -j 8 -D build=build/rre_top_r31 --record``
+on commit 6ea11ff (the RTL of 9fec37f; ``synth.v`` copied from r30's folder,
+the same synthesis). The first start failed ``design`` on the five
+```ifdef SYNTHESIS`` switches of c3fec59 (see the r30 record) and was stopped;
+the second ran beside the own checks and one CI run. Excerpt of the checks that
+had ended::
+
+    PASS  lock, design (14 of 14), bench (16 of 16), structure (7 of 7), coverage (4 of 4),
+          equiv (6 of 6), mutants (2 of 2), crossings (7 of 7), grid (7 of 7),
+          placement (4 of 4), power (4 of 4), parasitics (3 of 3), corners (11 of 11)
+    PASS  lvs          7 of 7 items passed, 1126 s
+    PASS  rtl          6 of 6 items passed, 5436 s
+    OPEN  size         1 of 2 items passed (52743 cells, at most 51000)
+    OPEN  gatesim      12 of 24 items passed, 648 s
+    OPEN  electrical   6 of 13 items passed, 2404 s
+            fail slew/func/SS: 181 pins over; worst _69126_/B 0.4973 ns (at most 0.32)
+            fail slew/func/TT: 72 pins over; fail slew/func/FF: 47 pins over
+            fail port_buffers: 2576 ports meet logic with no buffer or pad between
+    OPEN  slack        33 of 42 items passed, 2408 s
+            fail setup/func/SS: -0.2837 ns, u_dep_sb.lines[11]_reg[0]/QN to
+                 u_dep_sb.lines[35]_reg[7]/D; 4077 of 43189 endpoints miss, by 384.6 ns in all
+            fail hold/func/SS: -0.006035 ns, 15 of 43185 endpoints (inside u_rsp_merge)
+            fail setup/func/TT: -0.11272 ns; setup/func/FF: -0.017387 ns
+            fail hold/func/FF: -0.054145 ns, mem3_req_credit to u_part3/mem_req_credit;
+                 965 of 43185 endpoints miss
+            fail hold/shift/SS: -0.11817 ns, scan_in[17] to u_apb_regs.read_data_reg[16]/SI
+    OPEN  drc          3 of 4 items passed, 2813 s
+            fail rule/M4.W.3: 872 of 'M4 vertical width may not be an even integer multiple
+                 of its minimum width' (the tool: row)
+
+The output hold items now pass (r30: -7.6 ps on 79 memory ports). ``make
+drc-blackbox-markers`` on its markers, with r31's DEF::
+
+    872 M4.W.3 markers; 872 on a supply pin of fakeram7_64x256, fakeram7_64x28 inside 4
+    rre_part blocks; 0 elsewhere
+    drc black-box markers: PASS
+
+The run was stopped at 04:54, 2 hours 11 minutes in, so that the session
+could land; r31 therefore has no verdict, and ``runs/signoff.csv`` keeps
+r30c's figures. Not ended: ``ir`` (its log reads 2.66% on VDD; the VSS
+analysis had run for 89 minutes on one thread), ``macros``, ``routing``,
+``clocks``, ``sdc``, ``constrained`` and ``exceptions``. r30c's run passed
+``macros``, ``routing``, ``sdc``, ``constrained`` and ``exceptions`` on r30's
+layout, which r31 changes by its ECO round; they are not judged on r31.
+
 ==============================  ====================  ====================
 figure                          r30                   r31
 ==============================  ====================  ====================

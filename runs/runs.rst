@@ -53,4 +53,5 @@ r30   rre_top   final                -481.3    -508,415    -100   60 (GR)       
 r30b  rre_top   final                -481.3    -508,415    -100   60 (GR)       0    r30 filled under the pin channels; LVS items pass
 r30c  rre_top   sign-off, whole      -481.3    -508,415    -100   60 (GR)       0    r30's layout; SIGNOFF FAIL: rtl (pending row only), lvs wells, clocks; 20 passed
 r31   rre_top   final                -283.7    -384,634    -58    39 regions    0    r30's route through the ECO round (clock chains set again, 5,121 hold buffers) and the threshold swap
+r31   rre_top   sign-off, stopped    -283.7    -384,634    -54    39 regions    0    20 checks ended (lvs, rtl pass); stopped to land, no verdict
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -65,7 +65,11 @@ ps), with the partition pins at 377 to 394 ps. What limits setup now is the
 band's long data wires (`u_rsp_merge`, `u_dep_sb`), which sizing on routed
 wires cannot shorten; the top repairs neither setup nor hold at global route.
 The first whole top sign-off run to reach its end, r30c on r30's layout,
-ended in SIGNOFF FAIL with 20 checks passed. The top's scan shift simulation
+ended in SIGNOFF FAIL with 20 checks passed. The run on r31 was stopped after
+2 hours 11 minutes to land, with 20 checks ended: `lvs` and `rtl` pass there,
+`slack`, `electrical`, `drc`, `size` and `gatesim` stay open, and `ir`,
+`macros`, `routing`, `clocks` and the SDC audits had not ended, so r31 has no
+verdict. The top's scan shift simulation
 passed on r30b through all 20 chains (53,048 flops); it has not run on r31.
 The gate-level bench fails on the top's synthesized netlist
 (`rre_top:gatesim`): every item fails from its second seed at a partition
@@ -94,8 +98,8 @@ Function figures come from the sign-off runs of r19c on commit 310847c, of
 r22 on c5662d0, of r24b on ad843bd and of r25 and r25d (the top) on 9bbd219
 and 55c7fff, all with the RTL of 5eafe85, of r29b (the partition) on b6bf836,
 of r30 and r30b (the top, runs with `--only`) on b6bf836 and 9bf627a,
-of r30c (the top's whole run on r30's layout) on 9fec37f, of r31's whole run
-on 6ea11ff, and of r25e (the top, cut off) on
+of r30c (the top's whole run on r30's layout) on 9fec37f, of r31's sign-off
+run on 6ea11ff (stopped before its end, so without a verdict), and of r25e (the top, cut off) on
 80ce95a with the RTL of 8bf1a4f and the pending rows of 4e9838c; r25f's IR
 figures come from 4e9838c. Layout figures come from the
 runs named in each row: r04 on commit 975216f, r07 on 1025ae6, r11 on f1ea8fc
@@ -115,7 +119,7 @@ b6bf836 (its top stages equal c9a6a4e's), r30b on 9bf627a (fill onward) and
 r31 on r30's route with the ECO round of b6f7965, taken up from its repaired
 placement with 423d20f, and the threshold swap onward of 6ea11ff.
 `runs/signoff.csv` holds the figures of r29b's sign-off run for `rre_part`
-and of r31's whole run for `rre_top`, written by `signoff run --record`.
+and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
