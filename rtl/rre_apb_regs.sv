@@ -55,6 +55,8 @@ module rre_apb_regs
   // APB SIDE
   logic acknowledge_seen;
   logic waiting;
+  logic ready;
+  logic slverr;
   logic launch;
   logic id_hit;
   logic core_hit;
@@ -71,35 +73,41 @@ module rre_apb_regs
   assign id_hit   = apb_paddr == 12'h000;
   assign core_hit = apb_paddr[11:6] == '0 && apb_paddr[1:0] == '0 &&
                     apb_paddr[5:2] >= REG_CTRL && apb_paddr[5:2] <= REG_COUNTER_HI;
-  assign launch   = apb_psel && !apb_pready && !waiting && core_hit &&
+  assign launch   = apb_psel && !ready && !waiting && core_hit &&
                     !request && !acknowledge_seen;
 
   always_ff @(posedge apb_pclk) begin
     if (apb_rst) begin
-      request     <= 1'b0;
-      waiting     <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
-    end else if (apb_pready) begin
-      apb_pready  <= !apb_penable;
-      apb_pslverr <= apb_pslverr && !apb_penable;
+      request    <= 1'b0;
+      waiting    <= 1'b0;
+      ready      <= 1'b0;
+      slverr     <= 1'b0;
+      apb_prdata <= '0;
+    end else if (ready) begin
+      ready  <= !apb_penable;
+      slverr <= slverr && !apb_penable;
     end else if (waiting) begin
       if (acknowledge_seen) begin
         request    <= 1'b0;
         waiting    <= 1'b0;
-        apb_pready <= 1'b1;
+        ready      <= 1'b1;
         apb_prdata <= hold_write ? '0 : read_data;
       end
     end else if (apb_psel && !core_hit) begin
-      apb_pready  <= 1'b1;
-      apb_pslverr <= !id_hit;
-      apb_prdata  <= (id_hit && !apb_pwrite) ? ID_VALUE : '0;
+      ready      <= 1'b1;
+      slverr     <= !id_hit;
+      apb_prdata <= (id_hit && !apb_pwrite) ? ID_VALUE : '0;
     end else if (launch) begin
       request <= 1'b1;
       waiting <= 1'b1;
     end
   end
+
+  // The domain's reset takes hold two edges after the pin falls, and an acknowledge may arrive at
+  // either of them. The response is held off from the cycle the reset asserts, so that no access
+  // completes with the result of one that the reset abandoned.
+  assign apb_pready  = ready && !apb_rst;
+  assign apb_pslverr = slverr && !apb_rst;
 
   // The held access is not reset. An access abandoned by an APB reset is then
   // either served whole or not at all.
@@ -194,7 +202,6 @@ module rre_apb_regs
   end
 
   // STATUS
-  logic       running;
   logic       idle_now;
   logic [4:0] idle_count;
 
@@ -202,11 +209,9 @@ module rre_apb_regs
   // reaches the merge, so idle must hold for a while before it is reported.
   always_ff @(posedge clk) begin
     if (rst) begin
-      running    <= 1'b0;
       idle_now   <= 1'b0;
       idle_count <= '0;
     end else begin
-      running  <= 1'b1;
       idle_now <= reqpath_idle && merge_idle;
       if (!idle_now)
         idle_count <= '0;
@@ -308,7 +313,8 @@ module rre_apb_regs
       case (hold_index)
         REG_CTRL:   read_data <= {25'd0, ecc_enable, fixed_part, order_mode, hash_mode};
         REG_CREDIT: read_data <= {17'd0, line_limit, rx_limit};
-        REG_STATUS: read_data <= {30'd0, idle_count == 5'(IDLE_CYCLES), running};
+        // A read is served only with the core out of reset, so STATUS[0] reads 1.
+        REG_STATUS: read_data <= {30'd0, idle_count == 5'(IDLE_CYCLES), 1'b1};
         default:    read_data <= counter[3'(hold_index - REG_COUNTER_LO)];
       endcase
     end

@@ -311,6 +311,10 @@ module rre_tb;
     return (address == REG_ID || address > REG_LINES_DONE || address[1:0] != 0) ? 0 : 6;
   endfunction
 
+  // An access set up as apb_presetn rises also waits for the APB side to leave reset, which takes
+  // five apb_pclk edges after the pin.
+  localparam int APB_RELEASE_EDGES = 5;
+
   function automatic void post_expect(logic [11:0] address, logic [31:0] expected);
     u_apb.post(0, address, expected, 32'hffff_ffff, 0, wait_limit(address), 0);
   endfunction

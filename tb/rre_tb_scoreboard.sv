@@ -127,16 +127,18 @@ module rre_tb_scoreboard
   int mem_credits[4];
 
   // RESET GENERATION
-  // A reset reaches each domain through four stages after the pin, and its registers one
-  // edge later. The partitions follow two cycles behind the top. The counts are the edges
-  // after the pin changes at which the bench first samples the new value.
-  // With test_mode set the resets follow the pin, and the counts drop by four.
+  // A reset asserts in each domain through four stages after the pin and releases through five,
+  // and its registers follow one edge later. The partitions follow two cycles behind the top. The
+  // counts are the edges after the pin changes at which the bench first samples the new value.
+  // With test_mode set the resets follow the pin, and the counts drop by the synchronizer's stages.
   localparam int TOP_RESET_EDGES = 6;
-  localparam int TOP_READY_EDGES = 6;
+  localparam int TOP_READY_EDGES = 7;
+  localparam int SYNC_RESET_EDGES = 4;
+  localparam int SYNC_READY_EDGES = 5;
   localparam int PART_DELAY_EDGES = 2;
 
-  function automatic int top_edges(int func_edges);
-    return test_mode ? func_edges - 4 : func_edges;
+  function automatic int top_edges(int func_edges, int sync_edges);
+    return test_mode ? func_edges - sync_edges : func_edges;
   endfunction
 
   bit in_reset = 1;                    // nothing is judged before the first reset
@@ -1099,7 +1101,7 @@ module rre_tb_scoreboard
         generation_known[p] = 0;
     end else if (!rst_n && in_reset) begin
       reset_edges++;
-      if (reset_edges >= top_edges(TOP_RESET_EDGES) + PART_DELAY_EDGES)
+      if (reset_edges >= top_edges(TOP_RESET_EDGES, SYNC_RESET_EDGES) + PART_DELAY_EDGES)
         outputs_known = 1;
 
       // A later reset finds the state from before it, and requests may still leave.
@@ -1116,9 +1118,9 @@ module rre_tb_scoreboard
       end
       if (!rx_ready)
         window_data_left = 0;
-      if (reset_edges >= top_edges(TOP_RESET_EDGES) && (tx_valid || rx_ready || rx_credit))
+      if (reset_edges >= top_edges(TOP_RESET_EDGES, SYNC_RESET_EDGES) && (tx_valid || rx_ready || rx_credit))
         fail("tx_valid, rx_ready or rx_credit active while rst_n is held low");
-      if (reset_edges >= top_edges(TOP_RESET_EDGES) + PART_DELAY_EDGES && (mem_req_valid != 0 || mem_ready != 0))
+      if (reset_edges >= top_edges(TOP_RESET_EDGES, SYNC_RESET_EDGES) + PART_DELAY_EDGES && (mem_req_valid != 0 || mem_ready != 0))
         fail("memN_req_valid or memN_ready active while rst_n is held low");
     end else begin
       if (rst_n && in_reset) begin
@@ -1133,16 +1135,16 @@ module rre_tb_scoreboard
 
       // ready levels rise a fixed number of edges after the pin
       release_edges++;
-      if (rx_ready && !rx_ready_seen && release_edges != top_edges(TOP_READY_EDGES) && reset_edges > 0)
+      if (rx_ready && !rx_ready_seen && release_edges != top_edges(TOP_READY_EDGES, SYNC_READY_EDGES) && reset_edges > 0)
         fail($sformatf("rx_ready rose %0d edges after rst_n, expected %0d", release_edges,
-                       top_edges(TOP_READY_EDGES)));
+                       top_edges(TOP_READY_EDGES, SYNC_READY_EDGES)));
       if (rx_ready)
         rx_ready_seen = 1;
       for (int p = 0; p < ports; p++) begin
-        if (mem_ready[p] && !mem_ready_seen[p] && release_edges != top_edges(TOP_READY_EDGES) + PART_DELAY_EDGES
+        if (mem_ready[p] && !mem_ready_seen[p] && release_edges != top_edges(TOP_READY_EDGES, SYNC_READY_EDGES) + PART_DELAY_EDGES
             && reset_edges > 0)
           fail($sformatf("mem%0d_ready rose %0d edges after rst_n, expected %0d", p, release_edges,
-                         top_edges(TOP_READY_EDGES) + PART_DELAY_EDGES));
+                         top_edges(TOP_READY_EDGES, SYNC_READY_EDGES) + PART_DELAY_EDGES));
         if (mem_ready[p])
           mem_ready_seen[p] = 1;
       end

@@ -627,6 +627,9 @@
     join_none
     wait (rst_n == 1'b0);
     take_back_queued();
+
+    // The probe goes to the link once rx_ready is low, so that it waits for the release.
+    wait (rx_ready == 1'b0);
     wait_cycles(3);
     probe = fold_line(64'hb000, 7, 2);
     send(0, 0, 4, probe, 32);
@@ -889,7 +892,8 @@
       apb_sync();
 
       // first access right after the release
-      reg_expect(REG_CREDIT, {17'd0, 7'd50, 8'd48});
+      u_apb.post(0, REG_CREDIT, {17'd0, 7'd50, 8'd48}, 32'hffff_ffff, 0, 6 + APB_RELEASE_EDGES, 0);
+      apb_sync();
       reg_expect(REG_ID, ID_VALUE);
       reg_expect(REG_CTRL, {25'd0, 1'b1, 2'd3, 2'd0, 2'd0});
       wait_cycles(random_range(20, 200));
