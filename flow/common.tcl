@@ -67,6 +67,13 @@ proc layer_assignment_args {} {
   return $args
 }
 
+proc allow_congestion_args {} {
+  if {[info exists ::allow_congestion] && $::allow_congestion} {
+    return -allow_congestion
+  }
+  return {}
+}
+
 proc save_stage {odb} {
   write_db $::build/$odb
 }

@@ -27,8 +27,8 @@ if {!$from_placed} {
   # route (addDirtyNet), and the saved database has no guides for it, so the round routes globally
   # first and works inside an incremental route.
   global_route -congestion_iterations $congestion_iterations {*}[layer_assignment_args] \
-    {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
-  global_route -start_incremental
+    {*}[allow_congestion_args]
+  global_route -start_incremental {*}[allow_congestion_args]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/eco_start.spef
@@ -146,10 +146,11 @@ foreach net [$block getNets] {
 }
 if {$from_placed} {
   global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/eco_congestion.rpt \
-    {*}[layer_assignment_args] {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
+    {*}[layer_assignment_args] {*}[allow_congestion_args]
 } else {
   puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  # Every call sets the router's congestion rule anew, so the closing call repeats it (GRT-0232, r32).
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt {*}[allow_congestion_args]
 }
 
 # ROUTE

@@ -89,3 +89,16 @@ foreach net {VDD VSS} {
   }
 }
 utl::teeFileEnd
+
+# SHIFT MODE
+# The SDC is read again in shift mode for hold, as sign-off times it at the chain heads and scan
+# ports. Setup is left out, since the functional mode's cuts from the scan ports stay loaded.
+set ::SIGNOFF_MODE shift
+source $::env(SDC_FILE)
+utl::teeFileBegin $reports/final_shift.txt
+puts "hold in shift mode"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+utl::teeFileEnd
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 \
+  >> $reports/final_shift.txt

@@ -84,7 +84,7 @@ proc skew_late_gates {} {
 # Without -allow_congestion the router stops on overflow, so detailed routing never starts on it.
 # The top allows a few, which detailed routing clears.
 set route_args [list -congestion_iterations $congestion_iterations -verbose \
-  {*}[expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]]
+  {*}[allow_congestion_args]]
 lappend route_args {*}[layer_assignment_args]
 # Each round of repair below changes the netlist inside an incremental route. At the top, the
 # incremental route after repair_design ran 90 minutes on one thread without ending (r16c), while a
@@ -92,14 +92,14 @@ lappend route_args {*}[layer_assignment_args]
 set full_reroute [expr {[info exists grt_full_reroute] && $grt_full_reroute}]
 proc begin_changes {} {
   if {!$::full_reroute} {
-    global_route -start_incremental
+    global_route -start_incremental {*}[allow_congestion_args]
   }
 }
 proc end_changes {report} {
   if {$::full_reroute} {
     global_route {*}$::route_args -congestion_report_file $report
   } else {
-    global_route -end_incremental -congestion_report_file $report
+    global_route -end_incremental -congestion_report_file $report {*}[allow_congestion_args]
   }
 }
 global_route {*}$route_args -congestion_report_file $reports/grt_congestion.rpt
@@ -213,7 +213,7 @@ if {$repair_setup} {
 # the legalizer moves their cells (a crash in addDirtyNet otherwise). So a level that routes
 # everything again after each round leaves this step out.
 if {[info exists gate_skew_buffer] && !$full_reroute} {
-  global_route -start_incremental
+  global_route -start_incremental {*}[allow_congestion_args]
   skew_late_gates
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_skew.rpt
@@ -235,7 +235,7 @@ if {![info exists grt_hold_repair] || $grt_hold_repair} {
   }
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   if {!$full_reroute} {
-    global_route -start_incremental
+    global_route -start_incremental {*}[allow_congestion_args]
   }
   mend_hold [lindex $hold_cells 0] $hold_mend_room
   set_dont_use [get_lib_cells $hold_cells]

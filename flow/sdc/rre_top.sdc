@@ -84,12 +84,13 @@ set_output_delay {*}$clk_outside -max $fabric_delay [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
 
 # Functional mode holds scan_en low, and every scan flop (SDFH) then takes D, so a scan input
-# reaches no register and the scan outputs carry nothing that the chip reads. Their paths are timed
-# in shift mode alone. The flops' SI pins keep their setup checks, which the library does not
-# condition on SE, so the hops inside the chains stay timed in both modes.
+# reaches no register and the scan outputs carry nothing that the chip reads. Setup on their paths
+# is timed in shift mode alone. Hold stays timed in both modes, so that every repair stage, which
+# reads the functional mode, also mends the chain heads. The flops' SI pins keep their setup checks,
+# which the library does not condition on SE, so the hops inside the chains stay timed in both modes.
 if {$timing_mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # APB PORT BUDGETS
