@@ -407,8 +407,8 @@ figures.
        into synchronous resets can reach some bits of the memory request
        register before an edge and others after it, so a request leaves with
        part of its fields cleared.
-     - The synchronizer ends in two plain stages, so the domain enters reset
-       on a clock edge.
+     - The synchronizer ends in plain stages, so the domain enters reset on a
+       clock edge.
      - ``+test=reset_core``: resets at six phases of the period, every output
        checked to change only at clock edges, every request in the reset
        window whole and matching a line in flight, shift-mode reset straight

@@ -14,12 +14,32 @@ Clocks, resets and modes
 
 * ``clk``, 0.909 ns. Every port except the APB ports belongs to it.
 * ``apb_pclk``, 10 ns, asynchronous to ``clk``. The APB ports and chain 19 belong
-  to it.
+  to it. ``apb_pclk`` may stop while no APB access is in progress.
 * ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain. Both
   are active low and may assert asynchronously. They may be driven
-  independently. Each domain enters and leaves reset on its own clock edges,
-  through four stages after the pin, so the clock must run while the pin is
-  low.
+  independently. Each domain enters and leaves reset on its own clock edges, so
+  the clock must run while the pin is low.
+* Counting the first edge of the domain's clock after the pin changes as edge
+  1 and the cycle that ends at edge n as cycle n, the outputs below change as
+  given. A pulse of either pin, however short, is a full reset of its domain.
+  It holds the top in reset for at least three cycles and the partitions for as
+  long, two cycles later.
+
+  ======================================  ==================  ==================
+  outputs                                 pin falls           pin rises
+  ======================================  ==================  ==================
+  ``rx_ready``, ``rx_credit``,            0 from cycle 4      ``rx_ready`` 1 in
+  ``tx_valid``                                                cycle 7
+  ``memN_ready``, ``memN_req_valid``      0 from cycle 6      ``memN_ready`` 1 in
+                                                              cycle 9
+  ``apb_pready``, ``apb_pslverr``         0 from cycle 3      ``apb_pready`` can
+                                                              be 1 from cycle 7
+  ======================================  ==================  ==================
+
+* A new fall of the pin before edge 4 after a rise keeps the domain in reset
+  throughout. A fall after edge 4 can let the domain out of reset for a
+  cycle or more before the new reset acts, so ``rx_ready`` can be 1 for a cycle
+  while the pin is low again.
 * ``func`` mode: ``scan_en`` = 0 and ``test_mode`` = 0. ``shift`` mode:
   ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns. In ``shift`` mode
   the synchronized resets follow their pins directly.
@@ -216,7 +236,8 @@ packet go out in consecutive cycles, and packets never interleave.
   ``rx_ready`` rises, and the block counts from 0 from then on.
 * The block sets ``tx_valid`` only against a credit, one per flit. It starts a
   read packet only when it holds four credits and a write packet when it holds
-  one. The link must therefore offer at least four credits.
+  one. The link must therefore offer at least four credits. The link may offer
+  at most 1,023 credits.
 * ``tx_valid`` is 0 while ``rx_ready`` is 0.
 
 Ordering
@@ -230,11 +251,13 @@ always when ``order_mode`` is 1, and never when it is 2.
 
 * An ordered request is issued to memory only after every earlier write of its
   source is globally visible, that is, after every touched sector of it has
-  been acknowledged by its slice. In particular every write line packet of a
+  been acknowledged by its slice and its write line packet has gone out on tx.
+  In particular every write line packet of a
   source leaves tx before the first line packet of any later ordered request of
   that source.
-* Ordered requests of one source are issued in arrival order, and so are relaxed
-  requests of one source among themselves.
+* Ordered requests of one source are released in arrival order, and so are
+  relaxed requests of one source among themselves. At the memory ports this
+  order holds among the lines of one partition and is free between partitions.
 * A relaxed request waits only for earlier relaxed requests of its source and,
   if it is a write, for its own data. It can pass a waiting ordered request of
   its source.
@@ -296,8 +319,10 @@ Request beat
 ==========  ==========  ==================================================
 bits        field       meaning
 ==========  ==========  ==================================================
-[255:0]     data        sector data (write), zero (read)
-[265:256]   ecc         SEC-DED check bits of ``data``, bit 256+i = c[i]
+[255:0]     data        sector data (write), zero (read), disabled dwords
+                        of a write are don't care
+[265:256]   ecc         SEC-DED check bits of ``data`` as sent, bit 256+i =
+                        c[i]
 [273:266]   dwen        dword enables, bit 266+d for dword d of the sector
 [274]       opcode      0 read, 1 write
 [280:275]   line        line id in the partition
@@ -343,9 +368,11 @@ Transfers and credits
 * The slice may give at most 511 credits in all.
 * ``memN_req_data`` is 0 while ``memN_req_valid`` is 0.
 * Responses need no credit. The partition takes a response beat in every cycle
-  while ``memN_ready`` is 1.
+  while ``memN_ready`` is 1. A slice answers a request at the earliest in the
+  cycle after it takes it.
 * A response whose ``gen`` differs from the partition's current generation is
-  dropped and pulses ``stat_stale_drop``. The generation toggles at the end of
+  dropped and pulses ``stat_stale_drop``. It counts in no other counter,
+  whatever its error bit and check bits. The generation toggles at the end of
   every core reset.
 * After ``memN_ready`` rises, the slice gives its first credit only once every
   request it took before the reset has finished. It may return a response to a
@@ -483,9 +510,12 @@ APB access during a core reset    An access to ``ID`` or to an unlisted address
                                   the core is out of reset and then acts on the
                                   values after the reset (a write takes effect,
                                   a read returns the new value).
-APB access in flight when         Completes once the core is out of reset, as
-``rst_n`` asserts                 above. An access that has already completed is
-                                  never repeated.
+APB access in flight when         An access that the core served before the
+``rst_n`` asserts                 reset completes during it, with its result
+                                  from before the reset. Any other completes
+                                  once the core is out of reset, as above. An
+                                  access that has already completed is never
+                                  repeated.
 ``apb_presetn`` alone             The APB side returns to idle with
                                   ``apb_pready`` and ``apb_pslverr`` at 0. An
                                   access in progress is abandoned without a
@@ -576,7 +606,8 @@ figure                     bound  definition
 ``read_line_cycles``       4.0    In the workload run, cycles per read line
                                   between the first flits of line packets 100 and
                                   1,100 on tx. The run sends relaxed reads of one
-                                  aligned line each from eight sources, in hash
+                                  aligned line each, to consecutive line
+                                  addresses, from eight sources, in hash
                                   mode 0, with memory latencies of 60 to 250
                                   cycles and tx credits that cover the link's own
                                   credit loop.

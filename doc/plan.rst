@@ -20,7 +20,7 @@ level             module          instances                     sign-off name
 top               ``rre_top``     1                             ``rre_top``
 partition         ``rre_part``    ``u_part0`` to ``u_part3``,   ``rre_part``
                                   west to east, all R0
-ECO revision      ``rre_top``     1                             ``rre_top_eco``
+ECO revision      ``rre_top``     1 (planned, not built)        ``rre_top_eco``
 ================  ==============  ============================  ===============
 
 The ports, formats and registers as seen from outside are given in the
@@ -37,8 +37,12 @@ asynchronous. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In
 Every register has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. The pins ``rst_n`` and ``apb_presetn`` are asynchronous and
 active low. Each is synchronized in the top by ``rre_rst_sync``: two flops with
-an asynchronous clear, then two plain flops that drive the domain, bypassed when
-``test_mode`` is 1. The plain flops make the assertion synchronous as well. An
+an asynchronous clear, then three plain flops, bypassed when ``test_mode`` is 1.
+The domain's reset asserts with the second plain flop and releases with the
+third, so a pin pulse of any width holds the top in reset for three cycles. That
+covers the edge at which the partitions, two cycles behind, reach their reset
+values, and the top takes nothing that a partition launched before its own
+reset. The plain flops make the assertion synchronous as well. An
 asynchronous fall straight into synchronous resets could reach some bits of a
 register before a clock edge and others after it, so a memory request could
 leave with half of its address cleared. The clear flops are the only flops with
@@ -485,6 +489,13 @@ The reset cases follow from the two levels:
   not served again. A pending access is served after the reset.
 * ``apb_presetn`` clears ``request``, so no access is ever invented, and leaves
   the held access as it was loaded at launch.
+* The domain's reset asserts two edges after the pin falls, and an
+  ``acknowledge`` can arrive in between. ``apb_pready`` and ``apb_pslverr`` are
+  gated by the synchronized reset, so that such an acknowledge cannot complete
+  the master's next access with the abandoned one's result.
+* A read is served only with the core out of reset, so ``STATUS[0]`` reads as a
+  constant 1. A read held through a core reset is served in the first cycle
+  after it.
 * Neither synchronizer of the handshake is reset, so each side sees the
   other's true level after a reset of its own domain.
 
@@ -1132,13 +1143,15 @@ ECO revision
 ============
 
 The link layer's next floorplan tightens the fabric budgets to 455 ps (50%) and
-moves ``tx_*`` to the lower half of the east edge. The ECO is a script on the
-frozen top database. It changes no logic and is proved equivalent. The clock
-tree is frozen (no clock cell added, moved, resized or removed) and no flop
-moves. At most 2% of the cells are added, resized or moved, and insertion delay
-and skew stay within 10 ps of the base.
+moves ``tx_*`` to the lower half of the east edge. The ECO revision is planned
+and not built yet: there is no ECO script and no sign-off configuration for it.
+It will be a script on the frozen top database that changes no logic and is
+proved equivalent. The clock tree is to stay frozen (no clock cell added,
+moved, resized or removed) and no flop is to move. At most 2% of the cells may
+be added, resized or moved, and insertion delay and skew must stay within 10 ps
+of the base.
 
-The base is built for it:
+The base is laid out for it:
 
 * Every fabric port is registered right at its pin, so the ECO only reroutes
   the pin wires and resizes their buffers.
@@ -1149,8 +1162,8 @@ The base is built for it:
   base.
 * The rx pin wires carry their hold buffers in the base.
 
-``rre_top_eco`` includes the top's limits, adds a fabric entry at 50% and a
-``[frozen]`` table. If the base closure meets congestion in the band, the
+``rre_top_eco`` is to include the top's limits and add a fabric entry at 50%
+and a ``[frozen]`` table. If the base closure meets congestion in the band, the
 whitespace redistribution toward overflowing regions described in
 "Lithography Defect Probability and Its Application to Physical Design
 Optimization" (section V-B) is one means we may use there, but it is not open

@@ -23,6 +23,10 @@ the records of runs that decided something.
 
 ## Status
 
+The ECO revision `rre_top_eco` (fabric budgets tightened to 455 ps and `tx_*`
+moved to the east edge, `doc/plan.rst`, ECO revision) is not built yet: there is
+no ECO script and no sign-off configuration for it.
+
 The first full pass (clock trees, routing, GDS and sign-off at both levels) has
 reached GDS at both levels. The partition is signed off: r32, built from
 committed files on a new machine (commit 58efd0b), ends its sign-off run in
