@@ -628,6 +628,11 @@
     wait (rst_n == 1'b0);
     take_back_queued();
     wait_cycles(3);
+
+    // The probe is queued only once rx_ready is low, since an idle link would otherwise send
+    // it into the reset window, where it is lost.
+    while (rx_ready)
+      @(posedge clk);
     probe = fold_line(64'hb000, 7, 2);
     send(0, 0, 4, probe, 32);
     probe_tag = last_tag;
