@@ -407,6 +407,17 @@ module rre_tb;
     reset_release_cycle = cycle;
   endtask
 
+  // The pin falls and rises between two edges, low for `width` of the period from `phase`.
+  task automatic core_pulse(real phase, real width);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    default_shadow();
+    #(period_ns * width);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
   // Requests that the link has not started are taken back, with their read reservations.
   function automatic void take_back_queued();
     logic [255:0] header;

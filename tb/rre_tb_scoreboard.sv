@@ -1087,11 +1087,113 @@ module rre_tb_scoreboard
     if ($realtime != edge_time && $realtime > 0)
       fail("an output changed between clock edges");
 
+  // RESET PULSES
+  // A rst_n pulse that falls and rises between two edges is never sampled low. Its fall is
+  // latched here, and the next edge takes it as a whole core reset. Outputs launched before
+  // the reset took hold keep leaving until rx_ready falls for rx and tx, and until memN_ready
+  // falls for memory port N, and are judged as in the window of a held reset.
+  bit       pulse_fell = 0;
+  bit       rx_window = 0;
+  bit [3:0] mem_window = '0;
+  int       pulses = 0;
+
+  always @(negedge rst_n)
+    pulse_fell = 1;
+
+  function automatic void take_request_window(int p);
+    if (mem_req_valid[p] && mem_ready[p])
+      take_request_in_reset(p, mem_req_data[p]);
+    else if (!mem_req_valid[p] && mem_req_data[p] != '0)
+      fail($sformatf("mem%0d_req_data not zero while mem%0d_req_valid is 0 during the reset", p, p));
+  endfunction
+
+  // The partition's generation toggles at the end of its reset, so a port's window closes on it.
+  function automatic void close_mem_window(int p);
+    mem_window[p] = 1'b0;
+    generation[p] = ~generation[p];
+    if (!rx_window && mem_window == '0)
+      reset_lines.delete();
+  endfunction
+
+  function automatic void take_pulse_windows();
+    for (int p = 0; p < ports; p++) begin
+      if (!mem_window[p])
+        continue;
+      take_request_window(p);
+      if (!mem_ready[p]) begin
+        close_mem_window(p);
+      end else if (release_edges >= top_edges(TOP_READY_EDGES) + PART_DELAY_EDGES) begin
+        fail($sformatf("mem%0d_ready did not fall after a rst_n pulse", p));
+        close_mem_window(p);
+      end
+    end
+    if (!rx_window)
+      return;
+    if (rx_valid)
+      take_flit_in_reset(rx_flit);
+    take_tx_in_reset();
+    if (!rx_ready || release_edges >= top_edges(TOP_READY_EDGES)) begin
+      if (rx_ready)
+        fail("rx_ready did not fall after a rst_n pulse");
+      rx_window = 0;
+      window_data_left = 0;
+      if (mem_window == '0)
+        reset_lines.delete();
+    end
+  endfunction
+
+  // TX AND RX AT AN EDGE
+  function automatic void take_link_edge();
+    if (tx_valid) begin
+      if (!rx_ready)
+        fail("tx flit while rx_ready is low");
+      take_tx(tx_flit, tx_hdr);
+      if (tx_credits == 0)
+        fail("tx flit sent without a credit");
+      else
+        tx_credits--;
+    end else if (packet_line >= 0) begin
+      fail($sformatf("bubble inside a tx packet (%s line %0d)", describe(lines[packet_line].request),
+                     lines[packet_line].index));
+      packet_line = -1;
+    end
+    if (!rx_ready)
+      tx_credits = 0;
+    else if (tx_credit)
+      tx_credits++;
+
+    if (rx_valid) begin
+      if (rx_outstanding == 0)
+        fail("bench link sent a flit without a credit");
+      else
+        rx_outstanding--;
+      if (rx_data_request >= 0)
+        take_data(rx_flit);
+      else
+        take_header(rx_flit);
+    end
+    if (!rx_ready) begin
+      if (rx_credit)
+        fail("rx_credit pulse while rx_ready is low");
+      rx_outstanding = 0;
+    end else if (rx_credit) begin
+      rx_outstanding++;
+      if (rx_outstanding > rx_limit())
+        fail($sformatf("%0d rx credits outstanding, limit %0d", rx_outstanding, rx_limit()));
+    end
+  endfunction
+
   // EACH EDGE
   // Outputs carry noise after power-up and chain data during a scan shift, so nothing is
   // judged until a reset has reached their registers. The generation bit has no reset and is
   // learnt again from the next request.
   always @(posedge clk) begin
+    bit       pulse;
+    bit       rx_pulse;
+    bit [3:0] mem_pulse;
+
+    pulse = pulse_fell && rst_n;
+    pulse_fell = 0;
     if (scan_en) begin
       outputs_known = 0;
       reset_edges = 0;
@@ -1104,12 +1206,8 @@ module rre_tb_scoreboard
 
       // A later reset finds the state from before it, and requests may still leave.
       if (outputs_known) begin
-        for (int p = 0; p < ports; p++) begin
-          if (mem_req_valid[p] && mem_ready[p])
-            take_request_in_reset(p, mem_req_data[p]);
-          else if (!mem_req_valid[p] && mem_req_data[p] != '0)
-            fail($sformatf("mem%0d_req_data not zero while mem%0d_req_valid is 0 during the reset", p, p));
-        end
+        for (int p = 0; p < ports; p++)
+          take_request_window(p);
         if (rx_valid)
           take_flit_in_reset(rx_flit);
         take_tx_in_reset();
@@ -1133,12 +1231,18 @@ module rre_tb_scoreboard
 
       // ready levels rise a fixed number of edges after the pin
       release_edges++;
-      if (rx_ready && !rx_ready_seen && release_edges != top_edges(TOP_READY_EDGES) && reset_edges > 0)
+      rx_pulse = rx_window;
+      mem_pulse = mem_window;
+      take_pulse_windows();
+      if (rx_ready && !rx_ready_seen && !rx_pulse && release_edges != top_edges(TOP_READY_EDGES)
+          && reset_edges > 0)
         fail($sformatf("rx_ready rose %0d edges after rst_n, expected %0d", release_edges,
                        top_edges(TOP_READY_EDGES)));
-      if (rx_ready)
+      if (rx_ready && !rx_pulse)
         rx_ready_seen = 1;
       for (int p = 0; p < ports; p++) begin
+        if (mem_pulse[p])
+          continue;
         if (mem_ready[p] && !mem_ready_seen[p] && release_edges != top_edges(TOP_READY_EDGES) + PART_DELAY_EDGES
             && reset_edges > 0)
           fail($sformatf("mem%0d_ready rose %0d edges after rst_n, expected %0d", p, release_edges,
@@ -1149,11 +1253,13 @@ module rre_tb_scoreboard
 
       // memory responses, before requests of the same edge
       for (int p = 0; p < ports; p++)
-        if (mem_rsp_valid[p])
+        if (mem_rsp_valid[p] && !mem_pulse[p])
           take_mem_response(p, mem_rsp_data[p]);
 
       // memory requests and credits
       for (int p = 0; p < ports; p++) begin
+        if (mem_pulse[p])
+          continue;
         if (mem_req_valid[p]) begin
           if (mem_credits[p] == 0)
             fail($sformatf("mem%0d request sent without a credit", p));
@@ -1169,51 +1275,28 @@ module rre_tb_scoreboard
           mem_credits[p]++;
       end
 
-      // tx
-      if (tx_valid) begin
-        if (!rx_ready)
-          fail("tx flit while rx_ready is low");
-        take_tx(tx_flit, tx_hdr);
-        if (tx_credits == 0)
-          fail("tx flit sent without a credit");
-        else
-          tx_credits--;
-      end else if (packet_line >= 0) begin
-        fail($sformatf("bubble inside a tx packet (%s line %0d)", describe(lines[packet_line].request),
-                       lines[packet_line].index));
-        packet_line = -1;
-      end
-      if (!rx_ready)
-        tx_credits = 0;
-      else if (tx_credit)
-        tx_credits++;
-
-      // rx
-      if (rx_valid) begin
-        if (rx_outstanding == 0)
-          fail("bench link sent a flit without a credit");
-        else
-          rx_outstanding--;
-        if (rx_data_request >= 0)
-          take_data(rx_flit);
-        else
-          take_header(rx_flit);
-      end
-      if (!rx_ready) begin
-        if (rx_credit)
-          fail("rx_credit pulse while rx_ready is low");
-        rx_outstanding = 0;
-      end else if (rx_credit) begin
-        rx_outstanding++;
-        if (rx_outstanding > rx_limit())
-          fail($sformatf("%0d rx credits outstanding, limit %0d", rx_outstanding, rx_limit()));
-      end
+      // tx and rx
+      if (!rx_pulse)
+        take_link_edge();
 
       // The first edge with rst_n low still carries outputs launched before the reset.
       if (!rst_n) begin
+        for (int p = 0; p < ports; p++)
+          if (mem_window[p])
+            close_mem_window(p);
+        rx_window = 0;
         clear_state();
         in_reset = 1;
         reset_edges = 1;
+      end else if (pulse && outputs_known) begin
+        clear_state();
+        pulses++;
+        reset_edges = 1;
+        release_edges = 1;
+        rx_ready_seen = 0;
+        mem_ready_seen = '0;
+        rx_window = 1;
+        mem_window = '1;
       end
     end
   end

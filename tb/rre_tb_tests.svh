@@ -684,8 +684,43 @@
       fail($sformatf("%0d requests cut off by a reset, expected 2", u_link.cut_requests));
     if (u_sb.cut_packets == 0)
       fail("no tx packet was cut short by a reset");
+    core_pulses();
     reset_twice_slow_memory();
     shift_mode_reset();
+  endtask
+
+  // RESET PULSES SHORTER THAN A CYCLE
+  // Heavy traffic, with rst_n falling and rising between two edges. Every pulse is a whole
+  // core reset: nothing from before it may leave tx afterwards, and every later request,
+  // including the queued ones that go out as soon as rx_ready rises, must be answered.
+  task automatic core_pulses();
+    real width;
+    int  pulses_before;
+
+    u_mem.set_latency(2, 12);
+    pulses_before = u_sb.pulses;
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < 60; i++)
+        send_random(8, 64'hf000, 64, 70, 30, 64, 0);
+      wait_cycles(random_range(60, 200));
+      if (u_mem.pending_count() == 0 && u_sb.outstanding == 0)
+        fail("no traffic in flight when the rst_n pulse comes");
+
+      width = 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0;
+      core_pulse((1.0 - width) * real'(random_range(50, 950)) / 1000.0, width);
+      wait_ready(100);
+
+      for (int i = 0; i < 20; i++)
+        send_random(8, 64'hf000, 64, 70, 30, 64, 0);
+      wait_idle(6000);
+      for (int t = 0; t < 2000 && u_mem.pending_count() > 0; t++)
+        @(posedge clk);
+      wait_cycles(20);
+      check_counters(0);
+    end
+    if (u_sb.pulses - pulses_before != 16)
+      fail($sformatf("scoreboard took %0d of 16 rst_n pulses", u_sb.pulses - pulses_before));
+    check_rx_credits_full();
   endtask
 
   // With test_mode set both clocks run at 10 ns and the resets follow their pins, past the
