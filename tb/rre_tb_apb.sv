@@ -48,6 +48,15 @@ module rre_tb_apb
 
   int state = IDLE;
   int reset_edges = 0;
+  int release_edges = 0;          // edges since apb_presetn rose, the first one counting 1
+
+  // A pulse of apb_presetn between two edges is never sampled low, so its fall is latched.
+  // The master then abandons its access at the next edge and may start another there.
+  bit pulse_fell = 0;
+  int pulses = 0;
+
+  always @(negedge presetn)
+    pulse_fell = 1;
 
   initial begin
     psel = 1'b0;
@@ -88,6 +97,9 @@ module rre_tb_apb
                      current.expected, current.mask));
     if (current.wait_limit >= 0 && wait_cycles > current.wait_limit)
       fail($sformatf("%s took %0d wait states, at most %0d", name, wait_cycles, current.wait_limit));
+    if (release_edges < RESET_EDGES)
+      fail($sformatf("%s completed %0d edges after apb_presetn rose, before the APB side left reset", name,
+                     release_edges));
   endfunction
 
   // outputs come from registers, so they change only at a clock edge
@@ -103,7 +115,11 @@ module rre_tb_apb
   // The bus is driven from this process alone, so that nonblocking updates keep their
   // meaning.
   always @(posedge pclk) begin
+    bit pulse;
+    pulse = pulse_fell && presetn;
+    pulse_fell = 0;
     if (!presetn) begin
+      release_edges = 0;
       reset_edges++;
       if (reset_edges >= RESET_EDGES && (pready || pslverr))
         fail("apb_pready or apb_pslverr high while apb_presetn is low");
@@ -114,6 +130,16 @@ module rre_tb_apb
       penable <= 1'b0;
     end else begin
       reset_edges = 0;
+      release_edges++;
+      if (pulse) begin
+        pulses++;
+        release_edges = 1;
+        if (state != IDLE)
+          complete(0);
+        state = IDLE;
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (queue.size() > 0) begin

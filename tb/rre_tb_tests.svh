@@ -939,6 +939,113 @@
     wait_idle(20000);
     check_counters(1);
     check_rx_credits_full();
+    apb_pulses();
+  endtask
+
+  // APB RESET PULSES SHORTER THAN A CYCLE
+  // An access waits for the core's acknowledge when apb_presetn falls and rises within one
+  // apb_pclk cycle. The next access is set up at the first edge after the pulse and must
+  // wait until the APB side is out of reset, then complete with its own response.
+  logic [31:0] credit_value;
+
+  task automatic apb_pulse_round(bit idle, int round);
+    logic [31:0] ctrl_before;
+    logic [31:0] ctrl_after;
+    logic [31:0] written;
+    real         offset;
+    real         width;
+    int          next;
+    int          extra;
+
+    // access to abandon
+    ctrl_before = {25'd0, cfg_ecc_enable, cfg_fixed_part, cfg_order_mode, cfg_hash_mode};
+    ctrl_after = {25'd0, 1'b1, 2'(round), 2'(round >> 2), 2'(round >> 4)};
+    if (idle)
+      u_apb.post(1, REG_CTRL, ctrl_after, '0, 0, -1, 1);
+    else
+      u_apb.post(0, round % 2 ? REG_LINES_DONE : REG_ECC_CORR, '0, '0, 0, -1, 1);
+
+    // pulse at a varied point of the crossing
+    while (u_apb.state != u_apb.ACCESS)
+      @(posedge apb_pclk);
+    repeat (random_range(0, 3)) @(posedge apb_pclk);
+    offset = 0.3 + 0.1 * real'(random_range(0, 80));
+    width = 0.2 + (9.5 - offset) * real'(random_range(0, 100)) / 100.0;
+    @(posedge apb_pclk);
+    #(offset);
+    apb_presetn = 1'b0;
+
+    // access set up at the first edge after the pulse
+    next = random_range(0, idle ? 3 : 2);
+    extra = u_apb.RESET_EDGES;
+    case (next)
+      0: u_apb.post(0, REG_ID, ID_VALUE, 32'hffff_ffff, 0, wait_limit(REG_ID) + extra, 0);
+      1: u_apb.post(0, 12'h0f0, '0, 32'hffff_ffff, 1, wait_limit(12'h0f0) + extra, 0);
+      2: u_apb.post(0, REG_CREDIT, credit_value, 32'hffff_ffff, 0, wait_limit(REG_CREDIT) + extra, 0);
+      default: begin
+        written = {17'd0, 7'(40 + round % 9), 8'(48 + round % 17)};
+        if (written[7:0] > cfg_rx_limit)
+          cfg_rx_limit = written[7:0];
+        if (written[14:8] > cfg_line_limit)
+          cfg_line_limit = written[14:8];
+        u_apb.post(1, REG_CREDIT, written, '0, 0, wait_limit(REG_CREDIT) + extra, 0);
+      end
+    endcase
+    #(width);
+    apb_presetn = 1'b1;
+    apb_sync();
+
+    // write after the pulse taken
+    if (next == 3) begin
+      cfg_rx_limit = written[7:0];
+      cfg_line_limit = written[14:8];
+      credit_value = written;
+      reg_expect(REG_CREDIT, credit_value);
+    end
+
+    // abandoned write whole or not at all
+    if (idle) begin
+      u_apb.post(0, REG_CTRL, '0, '0, 0, 6, 0);
+      apb_sync();
+      if (u_apb.result_data != ctrl_before && u_apb.result_data != ctrl_after)
+        fail($sformatf("CTRL reads 0x%08h after an abandoned write of 0x%08h over 0x%08h", u_apb.result_data,
+                       ctrl_after, ctrl_before));
+      cfg_hash_mode = u_apb.result_data[1:0];
+      cfg_order_mode = u_apb.result_data[3:2];
+      cfg_fixed_part = u_apb.result_data[5:4];
+      cfg_ecc_enable = u_apb.result_data[6];
+    end
+  endtask
+
+  task automatic apb_pulses();
+    int pulses_before;
+
+    pulses_before = u_apb.pulses;
+    credit_value = {17'd0, cfg_line_limit, cfg_rx_limit};
+
+    // CTRL writes on an idle block
+    for (int round = 0; round < 24; round++)
+      apb_pulse_round(1, round);
+
+    // counter reads amid traffic
+    set_ctrl(0, 0, 0, 1);
+    set_credit(64, 48);
+    credit_value = {17'd0, 7'd48, 8'd64};
+    u_mem.set_latency(20, 200);
+    fork
+      background_traffic(8);
+    join_none
+    for (int round = 0; round < 24; round++) begin
+      apb_pulse_round(0, round);
+      wait_cycles(random_range(5, 60));
+    end
+
+    if (u_apb.pulses - pulses_before != 48)
+      fail($sformatf("APB driver took %0d of 48 apb_presetn pulses", u_apb.pulses - pulses_before));
+    wait (!traffic_running);
+    wait_idle(20000);
+    check_counters(1);
+    check_rx_credits_full();
   endtask
 
   // ECC
