@@ -1168,6 +1168,27 @@
                      expected));
   endtask
 
+  // The read waits for the end of the reset and must show the core out of reset. Idle is
+  // still 0 when the read completes within 16 cycles of the release.
+  task automatic status_through_reset(int delay, int hold);
+    int done_cycle;
+
+    fork
+      core_reset(delay + hold);
+    join_none
+    wait (rst_n == 1'b0);
+    wait_cycles(delay);
+    u_apb.post(0, REG_STATUS, 32'h1, 32'h1, 0, -1, 0);
+    apb_sync();
+    done_cycle = cycle;
+    if (rst_n != 1'b1 || done_cycle <= reset_release_cycle)
+      fail("STATUS read completed while the core was in reset");
+    else if (done_cycle - reset_release_cycle <= 16 && u_apb.result_data[1])
+      fail($sformatf("STATUS reads idle %0d cycles after the core reset", done_cycle - reset_release_cycle));
+    wait_ready(100);
+    wait_cycles(20);
+  endtask
+
   task automatic test_apb();
     int          dwords;
     logic [11:0] unmapped[10] = '{12'h024, 12'h028, 12'h040, 12'h400, 12'h7fc, 12'hffc, 12'h001, 12'h006,
@@ -1180,6 +1201,11 @@
     reg_expect(REG_CREDIT, CREDIT_RESET);
     reg_expect(REG_STATUS, 32'h3);
     check_counters(0);
+
+    // STATUS read issued during a core reset
+    for (int round = 0; round < 4; round++)
+      status_through_reset(random_range(5, 40), random_range(50, 200));
+    reg_expect(REG_CTRL, CTRL_RESET);
 
     // read-only registers ignore writes
     reg_write(REG_ID, 32'hffff_ffff);
