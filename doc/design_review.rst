@@ -8,10 +8,13 @@ names the bench run, Murphi model or flow run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``). R1 to R14 were found on the first plan
 and are fixed there. R15 to R22 were found while writing the specification, and
 R23 to R27 by the ordering models. R28 to R33 were found by reading the plan
-again after the reset synchronizer and the staging rules changed, and R34 by
-the bench.
+again after the reset synchronizer and the staging rules changed, R34 by
+the bench, and R35 and R36 by bench runs with reset pulses shorter than a
+cycle.
 
-The status column is that of commit d5d9c95. All twelve bench runs pass there
+The status column is that of commit d5d9c95, except for R18, R35 and R36,
+whose status is that of the commit that holds the synchronizer's release for a
+third stage. All twelve bench runs pass there
 (workload, latency, order with two seeds, pool, starve with two seeds, mixed,
 reset_core, reset_apb, ecc and apb). For R17 and R28 to R34 it is that of the
 RTL which counts a relaxed write at its last data flit, where all twelve runs
@@ -226,10 +229,12 @@ figures.
      - minor
      - ``STATUS[0]`` reads 1 in every completed access, since an access to a
        ``clk``-domain register waits for the core reset to end.
-     - None. The bit confirms that the core is running when software reads
-       it, and the wait itself shows the reset.
-     - ``+test=apb``: ``STATUS`` read issued during a core reset
-     - exists, passes
+     - A read is served only with the core out of reset, so the bit reads as
+       a constant 1. A read held through the reset is served in the first
+       cycle after it, before a flag set at the reset's end could rise.
+     - ``+test=apb``: four ``STATUS`` reads issued 5 to 40 cycles into a core
+       reset that lasts 50 to 200 cycles more
+     - fixed, passes
    * - R19
      - minor
      - ``apb_presetn`` during a ``CTRL`` write: the held access (write flag,
@@ -426,4 +431,28 @@ figures.
      - The beat is zero in reset.
      - ``+test=reset_core``: ``memN_req_data`` is checked while the partition
        enters reset
+     - fixed, passes
+   * - R35
+     - serious
+     - A ``rst_n`` pulse between two ``clk`` edges. The top is in reset for two
+       cycles and leaves it before the partitions, two cycles behind, have
+       reset. It takes a partition's last ``lreq_credit`` or ``lrsp`` beat, so
+       the line split's slot counter wraps and that partition never gets a
+       line again, or a stale packet leaves on tx.
+     - The synchronizer releases through a third plain stage, so any pulse
+       holds the top in reset for three cycles, past the edge at which the
+       partitions' outputs reach their reset values.
+     - ``+test=reset_core``: 16 pulses of 0.1 to 0.9 of a period under heavy
+       traffic, each followed by traffic that must be answered in full
+     - fixed, passes
+   * - R36
+     - serious
+     - An ``apb_presetn`` pulse shorter than an APB cycle while an access waits
+       for the core. The acknowledge arrives before the domain's reset and
+       completes the master's next access with the abandoned one's result.
+     - ``apb_pready`` and ``apb_pslverr`` are gated by the synchronized APB
+       reset.
+     - ``+test=reset_apb``: 48 pulses at varied points of the crossing, each
+       followed by a read of ``ID``, an unlisted address or ``CREDIT``, or a
+       ``CREDIT`` write
      - fixed, passes

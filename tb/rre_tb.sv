@@ -311,10 +311,6 @@ module rre_tb;
     return (address == REG_ID || address > REG_LINES_DONE || address[1:0] != 0) ? 0 : 6;
   endfunction
 
-  // An access set up as apb_presetn rises also waits for the APB side to leave reset, which takes
-  // five apb_pclk edges after the pin.
-  localparam int APB_RELEASE_EDGES = 5;
-
   function automatic void post_expect(logic [11:0] address, logic [31:0] expected);
     u_apb.post(0, address, expected, 32'hffff_ffff, 0, wait_limit(address), 0);
   endfunction
@@ -407,6 +403,17 @@ module rre_tb;
     default_shadow();
     wait_cycles(hold_cycles);
     #(period_ns * (1.0 - phase) * 0.8);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  // The pin falls and rises between two edges, low for `width` of the period from `phase`.
+  task automatic core_pulse(real phase, real width);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    default_shadow();
+    #(period_ns * width);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
   endtask

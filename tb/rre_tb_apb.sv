@@ -30,9 +30,10 @@ module rre_tb_apb
 
   int timeout_cycles = 4000;
 
-  // The APB side enters reset through four stages after the pin and its registers one
-  // edge later, so the bench sees them cleared from the sixth edge.
-  localparam int RESET_EDGES = 6;
+  // Counting the first edge after the pin as 1, apb_pready and apb_pslverr are 0 from the third
+  // edge after a fall, and an access completes at the seventh edge after a rise at the earliest.
+  localparam int RESET_EDGES = 3;
+  localparam int RELEASE_EDGES = 7;
 
   // Accesses are queued by the tests and checked here when they complete, so that a
   // test step is one function call and one wait.
@@ -48,6 +49,15 @@ module rre_tb_apb
 
   int state = IDLE;
   int reset_edges = 0;
+  int release_edges = 0;          // edges since apb_presetn rose, the first one counting 1
+
+  // A pulse of apb_presetn between two edges is never sampled low, so its fall is latched.
+  // The master then abandons its access at the next edge and may start another there.
+  bit pulse_fell = 0;
+  int pulses = 0;
+
+  always @(negedge presetn)
+    pulse_fell = 1;
 
   initial begin
     psel = 1'b0;
@@ -88,6 +98,9 @@ module rre_tb_apb
                      current.expected, current.mask));
     if (current.wait_limit >= 0 && wait_cycles > current.wait_limit)
       fail($sformatf("%s took %0d wait states, at most %0d", name, wait_cycles, current.wait_limit));
+    if (release_edges < RELEASE_EDGES)
+      fail($sformatf("%s completed %0d edges after apb_presetn rose, before the APB side left reset", name,
+                     release_edges));
   endfunction
 
   // outputs come from registers, so they change only at a clock edge
@@ -103,7 +116,11 @@ module rre_tb_apb
   // The bus is driven from this process alone, so that nonblocking updates keep their
   // meaning.
   always @(posedge pclk) begin
+    bit pulse;
+    pulse = pulse_fell && presetn;
+    pulse_fell = 0;
     if (!presetn) begin
+      release_edges = 0;
       reset_edges++;
       if (reset_edges >= RESET_EDGES && (pready || pslverr))
         fail("apb_pready or apb_pslverr high while apb_presetn is low");
@@ -114,6 +131,16 @@ module rre_tb_apb
       penable <= 1'b0;
     end else begin
       reset_edges = 0;
+      release_edges++;
+      if (pulse) begin
+        pulses++;
+        release_edges = 1;
+        if (state != IDLE)
+          complete(0);
+        state = IDLE;
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (queue.size() > 0) begin

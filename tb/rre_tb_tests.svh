@@ -628,9 +628,10 @@
     wait (rst_n == 1'b0);
     take_back_queued();
 
-    // The probe goes to the link once rx_ready is low, so that it waits for the release.
-    wait (rx_ready == 1'b0);
-    wait_cycles(3);
+    // The probe is queued only once rx_ready is low, since an idle link would otherwise send
+    // it into the reset window, where it is lost.
+    while (rx_ready)
+      @(posedge clk);
     probe = fold_line(64'hb000, 7, 2);
     send(0, 0, 4, probe, 32);
     probe_tag = last_tag;
@@ -682,8 +683,43 @@
       fail($sformatf("%0d requests cut off by a reset, expected 2", u_link.cut_requests));
     if (u_sb.cut_packets == 0)
       fail("no tx packet was cut short by a reset");
+    core_pulses();
     reset_twice_slow_memory();
     shift_mode_reset();
+  endtask
+
+  // RESET PULSES SHORTER THAN A CYCLE
+  // Heavy traffic, with rst_n falling and rising between two edges. Every pulse is a whole
+  // core reset: nothing from before it may leave tx afterwards, and every later request,
+  // including the queued ones that go out as soon as rx_ready rises, must be answered.
+  task automatic core_pulses();
+    real width;
+    int  pulses_before;
+
+    u_mem.set_latency(2, 12);
+    pulses_before = u_sb.pulses;
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < 60; i++)
+        send_random(8, 64'hf000, 64, 70, 30, 64, 0);
+      wait_cycles(random_range(60, 200));
+      if (u_mem.pending_count() == 0 && u_sb.outstanding == 0)
+        fail("no traffic in flight when the rst_n pulse comes");
+
+      width = 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0;
+      core_pulse((1.0 - width) * real'(random_range(50, 950)) / 1000.0, width);
+      wait_ready(100);
+
+      for (int i = 0; i < 20; i++)
+        send_random(8, 64'hf000, 64, 70, 30, 64, 0);
+      wait_idle(6000);
+      for (int t = 0; t < 2000 && u_mem.pending_count() > 0; t++)
+        @(posedge clk);
+      wait_cycles(20);
+      check_counters(0);
+    end
+    if (u_sb.pulses - pulses_before != 16)
+      fail($sformatf("scoreboard took %0d of 16 rst_n pulses", u_sb.pulses - pulses_before));
+    check_rx_credits_full();
   endtask
 
   // With test_mode set both clocks run at 10 ns and the resets follow their pins, past the
@@ -892,13 +928,120 @@
       apb_sync();
 
       // first access right after the release
-      u_apb.post(0, REG_CREDIT, {17'd0, 7'd50, 8'd48}, 32'hffff_ffff, 0, 6 + APB_RELEASE_EDGES, 0);
+      u_apb.post(0, REG_CREDIT, {17'd0, 7'd50, 8'd48}, 32'hffff_ffff, 0, 6 + u_apb.RELEASE_EDGES, 0);
       apb_sync();
       reg_expect(REG_ID, ID_VALUE);
       reg_expect(REG_CTRL, {25'd0, 1'b1, 2'd3, 2'd0, 2'd0});
       wait_cycles(random_range(20, 200));
     end
 
+    wait (!traffic_running);
+    wait_idle(20000);
+    check_counters(1);
+    check_rx_credits_full();
+    apb_pulses();
+  endtask
+
+  // APB RESET PULSES SHORTER THAN A CYCLE
+  // An access waits for the core's acknowledge when apb_presetn falls and rises within one
+  // apb_pclk cycle. The next access is set up at the first edge after the pulse and must
+  // wait until the APB side is out of reset, then complete with its own response.
+  logic [31:0] credit_value;
+
+  task automatic apb_pulse_round(bit idle, int round);
+    logic [31:0] ctrl_before;
+    logic [31:0] ctrl_after;
+    logic [31:0] written;
+    real         offset;
+    real         width;
+    int          next;
+    int          extra;
+
+    // access to abandon
+    ctrl_before = {25'd0, cfg_ecc_enable, cfg_fixed_part, cfg_order_mode, cfg_hash_mode};
+    ctrl_after = {25'd0, 1'b1, 2'(round), 2'(round >> 2), 2'(round >> 4)};
+    if (idle)
+      u_apb.post(1, REG_CTRL, ctrl_after, '0, 0, -1, 1);
+    else
+      u_apb.post(0, round % 2 ? REG_LINES_DONE : REG_ECC_CORR, '0, '0, 0, -1, 1);
+
+    // pulse at a varied point of the crossing
+    while (u_apb.state != u_apb.ACCESS)
+      @(posedge apb_pclk);
+    repeat (random_range(0, 3)) @(posedge apb_pclk);
+    offset = 0.3 + 0.1 * real'(random_range(0, 80));
+    width = 0.2 + (9.5 - offset) * real'(random_range(0, 100)) / 100.0;
+    @(posedge apb_pclk);
+    #(offset);
+    apb_presetn = 1'b0;
+
+    // access set up at the first edge after the pulse
+    next = random_range(0, idle ? 3 : 2);
+    extra = u_apb.RELEASE_EDGES;
+    case (next)
+      0: u_apb.post(0, REG_ID, ID_VALUE, 32'hffff_ffff, 0, wait_limit(REG_ID) + extra, 0);
+      1: u_apb.post(0, 12'h0f0, '0, 32'hffff_ffff, 1, wait_limit(12'h0f0) + extra, 0);
+      2: u_apb.post(0, REG_CREDIT, credit_value, 32'hffff_ffff, 0, wait_limit(REG_CREDIT) + extra, 0);
+      default: begin
+        written = {17'd0, 7'(40 + round % 9), 8'(48 + round % 17)};
+        if (written[7:0] > cfg_rx_limit)
+          cfg_rx_limit = written[7:0];
+        if (written[14:8] > cfg_line_limit)
+          cfg_line_limit = written[14:8];
+        u_apb.post(1, REG_CREDIT, written, '0, 0, wait_limit(REG_CREDIT) + extra, 0);
+      end
+    endcase
+    #(width);
+    apb_presetn = 1'b1;
+    apb_sync();
+
+    // write after the pulse taken
+    if (next == 3) begin
+      cfg_rx_limit = written[7:0];
+      cfg_line_limit = written[14:8];
+      credit_value = written;
+      reg_expect(REG_CREDIT, credit_value);
+    end
+
+    // abandoned write whole or not at all
+    if (idle) begin
+      u_apb.post(0, REG_CTRL, '0, '0, 0, 6, 0);
+      apb_sync();
+      if (u_apb.result_data != ctrl_before && u_apb.result_data != ctrl_after)
+        fail($sformatf("CTRL reads 0x%08h after an abandoned write of 0x%08h over 0x%08h", u_apb.result_data,
+                       ctrl_after, ctrl_before));
+      cfg_hash_mode = u_apb.result_data[1:0];
+      cfg_order_mode = u_apb.result_data[3:2];
+      cfg_fixed_part = u_apb.result_data[5:4];
+      cfg_ecc_enable = u_apb.result_data[6];
+    end
+  endtask
+
+  task automatic apb_pulses();
+    int pulses_before;
+
+    pulses_before = u_apb.pulses;
+    credit_value = {17'd0, cfg_line_limit, cfg_rx_limit};
+
+    // CTRL writes on an idle block
+    for (int round = 0; round < 24; round++)
+      apb_pulse_round(1, round);
+
+    // counter reads amid traffic
+    set_ctrl(0, 0, 0, 1);
+    set_credit(64, 48);
+    credit_value = {17'd0, 7'd48, 8'd64};
+    u_mem.set_latency(20, 200);
+    fork
+      background_traffic(8);
+    join_none
+    for (int round = 0; round < 24; round++) begin
+      apb_pulse_round(0, round);
+      wait_cycles(random_range(5, 60));
+    end
+
+    if (u_apb.pulses - pulses_before != 48)
+      fail($sformatf("APB driver took %0d of 48 apb_presetn pulses", u_apb.pulses - pulses_before));
     wait (!traffic_running);
     wait_idle(20000);
     check_counters(1);
@@ -1025,6 +1168,27 @@
                      expected));
   endtask
 
+  // The read waits for the end of the reset and must show the core out of reset. Idle is
+  // still 0 when the read completes within 16 cycles of the release.
+  task automatic status_through_reset(int delay, int hold);
+    int done_cycle;
+
+    fork
+      core_reset(delay + hold);
+    join_none
+    wait (rst_n == 1'b0);
+    wait_cycles(delay);
+    u_apb.post(0, REG_STATUS, 32'h1, 32'h1, 0, -1, 0);
+    apb_sync();
+    done_cycle = cycle;
+    if (rst_n != 1'b1 || done_cycle <= reset_release_cycle)
+      fail("STATUS read completed while the core was in reset");
+    else if (done_cycle - reset_release_cycle <= 16 && u_apb.result_data[1])
+      fail($sformatf("STATUS reads idle %0d cycles after the core reset", done_cycle - reset_release_cycle));
+    wait_ready(100);
+    wait_cycles(20);
+  endtask
+
   task automatic test_apb();
     int          dwords;
     logic [11:0] unmapped[10] = '{12'h024, 12'h028, 12'h040, 12'h400, 12'h7fc, 12'hffc, 12'h001, 12'h006,
@@ -1037,6 +1201,11 @@
     reg_expect(REG_CREDIT, CREDIT_RESET);
     reg_expect(REG_STATUS, 32'h3);
     check_counters(0);
+
+    // STATUS read issued during a core reset
+    for (int round = 0; round < 4; round++)
+      status_through_reset(random_range(5, 40), random_range(50, 200));
+    reg_expect(REG_CTRL, CTRL_RESET);
 
     // read-only registers ignore writes
     reg_write(REG_ID, 32'hffff_ffff);
