@@ -98,6 +98,7 @@ ifeq ($(LEVEL),rre_part)
 abstract: $(PARTITION_VIEWS)
 
 $(PARTITION_DIR)/rre_part_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/abstract.tcl
+	@mkdir -p $(PARTITION_DIR)
 	$(call run_stage,abstract_$*,VIEW_CORNER=$* $(OPENROAD) flow/abstract.tcl)
 
 $(PARTITION_DIR)/rre_part.lef: $(PARTITION_DIR)/rre_part_slow.lib
