@@ -57,4 +57,6 @@ r31   rre_top   sign-off, stopped    -283.7    -384,634    -54    39 regions    
 r32   rre_part  threshold swap       +8.4      0           +10.5  0 (GR)        0    rebuilt on a new machine from 58efd0b; SIGNOFF PASS, 27 checks
 r32   rre_top   global route         -241.5    -186,300    -57    71 (GR)            resistance-aware layer assignment, APB gates sized; views from the partition's tree
 r32   rre_top   ECO repair           -173.7    -203,398    -53    71 (GR)       0    first route -353.9 ps; round stopped at its incremental route (GRT-0232), no GDS
+r33   rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        0    rebuilt on a new machine from b1e34cf; SIGNOFF PASS, 27 checks
+r33   rre_top   global route         -220.7    -191,953    -75    124 (GR)           reset mends, chain-head hold in functional mode; views from the partition's tree
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

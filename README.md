@@ -12,7 +12,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a hierarchy: the
 top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 (20 `fakeram7_64x256`, 2 `fakeram_256x64`, 4 `fakeram7_64x28`).
 
-![rre_part routed and filled (run r32)](doc/images/rre_part_routed.png)
+![rre_part routed and filled (run r33)](doc/images/rre_part_routed.png)
 
 ![rre_top routed and filled (run r31), partitions as their abstracts](doc/images/rre_top_routed.png)
 
@@ -28,18 +28,16 @@ moved to the east edge, `doc/plan.rst`, ECO revision) is not built yet: there is
 no ECO script and no sign-off configuration for it.
 
 The first full pass (clock trees, routing, GDS and sign-off at both levels) has
-reached GDS at both levels. The partition is signed off: r32, built from
-committed files on a new machine (commit 58efd0b), ends its sign-off run in
-SIGNOFF PASS with all 27 checks, at +8.4 ps of setup at SS, +10.5 ps of hold
-and a worst slew of 296 ps (`runs/r32_rebuild.rst`). The run before it, r29b,
-had passed with +12.6 and +9.8 ps; the two builds differ in the threshold
-swap, whose bounded pass now keeps its size changes out of the routed copy
-(commit 6ea11ff). The partition is placed with a tie cell of its own for each
-tied output port, so no port shares a tie net. After the detailed route, an
-ECO round repairs setup, hold and slew on the extracted wires (a net with
-spread loads gets a buffer for each group of loads, and a resized driver is
-read again) and routes the partition again, and a threshold swap on the routed
-wires then adds setup and mends slew.
+reached GDS at both levels. The partition is signed off: r33, built from
+committed files on a new machine (commit b1e34cf, whose partition flow equals
+r32's), ends its sign-off run in SIGNOFF PASS with all 27 checks, at +12.6 ps
+of setup at SS, +9.8 ps of hold and 45.2 mW (`runs/r33_resets.rst`). The
+partition is placed with a tie cell of its own for each tied output port, so no
+port shares a tie net. After the detailed route, an ECO round repairs setup,
+hold and slew on the extracted wires (a net with spread loads gets a buffer for
+each group of loads, and a resized driver is read again) and routes the
+partition again, and a threshold swap on the routed wires then adds setup and
+mends slew.
 
 r32 built the top again on the new machine (`runs/r32_rebuild.rst`), with the APB clock gates sized for their registers and every global route steering the worst 30% of nets to the layers of least resistance: the first global route read -361.5 ps of setup at SS against -448.5 ps with the stock layer assignment, the stage's end -241.5 ps (r30: -356.6 ps), the route -353.9 ps (r30: -481.3 ps), and the ECO round's repair -173.7 ps and hold -53.0 ps on the route's wires (r31: -212.9 and -64.9 ps). The round then stopped at its incremental global route (GRT-0232, congestion), so r32's top has no GDS and no sign-off run; `ECO_FROM_PLACED=1` takes it up from the saved repair. The top's last routed database with a GDS is r31's (`runs/r31_top_eco.rst`): r30's
 route (`runs/r30_top_grid.rst`, laid out from synthesis with r29's partition
@@ -122,7 +120,7 @@ partition on 58efd0b and r32's top on f2d3ed3, r30 on
 b6bf836 (its top stages equal c9a6a4e's), r30b on 9bf627a (fill onward) and
 r31 on r30's route with the ECO round of b6f7965, taken up from its repaired
 placement with 423d20f, and the threshold swap onward of 6ea11ff.
-`runs/signoff.csv` holds the figures of r32's sign-off run for `rre_part`
+`runs/signoff.csv` holds the figures of r33's sign-off run for `rre_part`
 and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 
 | target | limit | measured | run |
@@ -131,13 +129,13 @@ and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 | relaxed read, rx to memory port | at most 9 cycles | 8 | bench `+test=latency` |
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
-| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r32 sign-off |
+| gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r33 sign-off |
 | gate-level bench, `rre_top` | all pass | 12 of 24: all 12 on the final netlist pass, all 12 on the synthesized netlist fail from their second seed, before the real reset reaches the partitions (the checks' reset guard; r25d: 24 of 24) | r31 sign-off |
-| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r32 sign-off |
+| final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r33 sign-off |
 | final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6 (r31); `rtl` every item, with the memory flops named by word and bit (r30c; r25e: 15,552 unpaired memory flops) | r30c and r31 sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 30 of 30, 19 of 20 at the top | r32 sign-off, `signoff --only mutants` |
-| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +8.4 ps; hold +10.5 ps (-22.8 ps before the ECO round, -6.4 ps before the threshold swap; r29b +12.6 ps, r24 +8.4 ps) | r32 sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 28 of 30, 19 of 20 at the top | r33 sign-off; CI on 7a8215b, `signoff --only mutants` |
+| core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps (r32: +8.4 and +10.5 ps) | r33 sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, global route | WNS 0 | -356.6 ps, TNS -403.5 ns; hold -85.6 ps (neither repaired there; r26: -292.3 and -153.4 ps) | r30 |
 | core clock at SS, `rre_top`, routed and extracted | WNS 0 | -283.7 ps, 4,077 endpoints (r30: -481.3 ps); hold -6.0 ps at SS, -54.1 ps at FF on a memory port into `u_part3` (r30: -99.9 ps); shift-mode hold -118.2 ps | r31 sign-off |
@@ -145,22 +143,22 @@ and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 | partition clock latency at SS | 200 ps inside a partition | 266.5 ps after the clk pin, flat (r22: 225 to 345 ps from the port) | r31 `make clock-hierarchy` |
 | top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat, insertion 707.8 ps, skew 126.9 ps, partition pins at 377 to 394 ps (r31, after the delay chains were set again on extracted wires; r30: 735.5 ps, 154.3 ps, 351 to 397 ps) | r21, r31 `make clock-hierarchy` |
 | port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top `flit_data_reg[5]` +38.1 ps at SS, flat (r30: +66.6 ps); partition 28.5 ps | r31 `make clock-hierarchy`, r29b sign-off |
-| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 (32,726 with buffers and ties aside) | r32 sign-off |
+| cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 (32,726 with buffers and ties aside) | r33 sign-off |
 | cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,743 with buffers and ties aside, 57,045 in all (r25d: 52,619) | r30 sign-off |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
 | top global route overflow (R9) | 0 | 60 after the last route (49 at the first), most beside the west descriptor SRAM; r26: 58, r23: 258 | r30, r26, r23 |
 | top detailed route | 0 violations | 0 after the ECO round's route, in seven rounds (r30: 0 after six; r25: 16 after eight) | r30, r31 |
-| partition global route overflow | 0 | 0 | r32 |
-| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r29b: PASS; r29: FAIL on `electrical`, 26 of 27) | r32 sign-off |
+| partition global route overflow | 0 | 0 | r33 |
+| `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r32 and r29b: PASS) | r33 sign-off |
 | `signoff run`, `rre_top` | SIGNOFF PASS | SIGNOFF FAIL on r30's layout, 20 checks passed; failed `rtl` (its pending row only), `lvs` (r30's wells, which r30b's fill mends) and `clocks` | r30c sign-off |
-| static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.54% on VSS | r32 sign-off |
+| static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.55% on VSS | r33 sign-off |
 | static IR drop, `rre_top` | 1.75% | 2.66% on VDD, 2.71% on VSS (r25f: 6.35% and 6.60%) | r30 sign-off, `--only power,ir` |
-| partition detailed route | 0 violations | 0, and 0 after the ECO round | r32 |
-| partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r32 sign-off |
+| partition detailed route | 0 violations | 0, and 0 after the ECO round | r33 |
+| partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r33 sign-off |
 | top DRC and LVS | clean | LVS: every item passes (r31 and r30b; r30: 13 n-wells without a tap); DRC: M4.W.3 markers, every one on an SRAM supply pin inside a partition (`make drc-blackbox-markers`; 976 on r30b), a `tool:` row; no other judged rule fails | r31 and r30b sign-off |
-| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 296 ps (r29b: 292 ps; r29: 44 over, worst 376 ps) | r32 sign-off |
+| slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r32: 296 ps) | r33 sign-off |
 | slew at SS, `rre_top` | at most 320 ps | 181 pins over, worst 497 ps (r30: 284, worst 483 ps) | r31 sign-off |
-| power, `rre_part` at TT, workload | reported | 44.99 mW | r32 sign-off |
+| power, `rre_part` at TT, workload | reported | 45.21 mW | r33 sign-off |
 | power, `rre_top` at TT, workload | reported | 239.76 mW, each partition at 45.02 mW | r30 sign-off, `--only power` |
 | SLVT share | at most 28% of cells | partition 9.6% routed; flat 10.5% of 262,926 cells | r29b own checks, r31 `make vt-share` |
 | scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r30b own checks |
@@ -227,11 +225,16 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   r31's ECO round.
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
-- One mutant survivor, `rtl/rre_ord_q.sv:646` (the staging link written every
-  cycle), has no test. By reading it cannot change an output: the link it
-  overwrites belongs to a write's last flit, which is never followed, or is
-  rewritten by the next flit before the write is released. The sign-off's proof
-  left it undecided.
+- Three mutant survivors at the top have no test. `rtl/rre_ord_q.sv:646` (the
+  staging link written every cycle) cannot change an output by reading: the
+  link it overwrites belongs to a write's last flit, which is never followed,
+  or is rewritten by the next flit before the write is released. In
+  `rtl/rre_apb_regs.sv`, survivor 1 (`slverr` stuck at 0 in `slverr &&
+  !apb_penable`) and survivor 29 (`ready` stuck at 0 as a branch condition, in
+  the logic of `apb_prdata`) change an output only for a master that keeps
+  `apb_penable` low after a setup cycle or changes `apb_paddr` within an
+  access, which APB does not allow, so no test from the interface reaches
+  them. The sign-off's proof left all three undecided (CI on 7a8215b).
 - The bench cannot see a wrong descriptor bank choice, which only adds stall
   cycles. The choice was checked equal to the old one in every cycle of the
   twelve runs by a probe that is not part of the bench.
