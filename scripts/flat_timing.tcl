@@ -189,10 +189,10 @@ sta::redirect_string_begin
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 
-# In functional mode the SDC holds scan_en low and false-paths the scan inputs, so the first flop of
-# each chain has no timed path into its SI pin (the shift-mode SDC times it). Such an endpoint is let
-# through when its pin is SI and every startpoint of its fan-in is a scan_in port; every other
-# unconstrained endpoint fails the check.
+# In functional mode the SDC holds scan_en low and cuts setup from the scan inputs, so an SDC that
+# cuts both leaves the first flop of each chain with no timed path into its SI pin. Such an endpoint
+# is let through when its pin is SI and every startpoint of its fan-in is a scan_in port; every
+# other unconstrained endpoint fails the check.
 proc is_chain_head {pin} {
   if {[get_property $pin lib_pin_name] ne "SI"} {
     return 0

@@ -246,9 +246,9 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   flops). The stitch ends no chain on a synchronizer's first stage, but a flop
   fed straight from an input port of another clock would not be seen.
 - The flat checks: flat timing runs on real data (r25d, with r24's
-  partition) and fails on the top's timing, as above. It lets through the 20
-  chains' first SI pins, which the functional SDC leaves untimed, and only
-  those. Its own weak points: port registers are found by a walk through
+  partition) and fails on the top's timing, as above. It would let through a
+  chain's first SI pin fed only by scan inputs if it were untimed, and only
+  those; the functional SDC now times their hold. Its own weak points: port registers are found by a walk through
   wires and gates, the partition's pin arrival includes its port wire, and tie
   cells are exempt from the annotation check because OpenSTA cannot stitch a
   tie net across the hierarchy.
