@@ -59,4 +59,5 @@ r32   rre_top   global route         -241.5    -186,300    -57    71 (GR)       
 r32   rre_top   ECO repair           -173.7    -203,398    -53    71 (GR)       0    first route -353.9 ps; round stopped at its incremental route (GRT-0232), no GDS
 r33   rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        0    rebuilt on a new machine from b1e34cf; SIGNOFF PASS, 27 checks
 r33   rre_top   global route         -220.7    -191,953    -75    124 (GR)           reset mends, chain-head hold in functional mode; views from the partition's tree
+r33   rre_top   ECO repair           -156.6    -171,366    -72    124 (GR)      0    route 0 violations; ECO route passed GRT-0232, its detailed route not ended at landing
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -39,7 +39,23 @@ each group of loads, and a resized driver is read again) and routes the
 partition again, and a threshold swap on the routed wires then adds setup and
 mends slew.
 
-r32 built the top again on the new machine (`runs/r32_rebuild.rst`), with the APB clock gates sized for their registers and every global route steering the worst 30% of nets to the layers of least resistance: the first global route read -361.5 ps of setup at SS against -448.5 ps with the stock layer assignment, the stage's end -241.5 ps (r30: -356.6 ps), the route -353.9 ps (r30: -481.3 ps), and the ECO round's repair -173.7 ps and hold -53.0 ps on the route's wires (r31: -212.9 and -64.9 ps). The round then stopped at its incremental global route (GRT-0232, congestion), so r32's top has no GDS and no sign-off run; `ECO_FROM_PLACED=1` takes it up from the saved repair. The top's last routed database with a GDS is r31's (`runs/r31_top_eco.rst`): r30's
+r33 built the top again from synthesis with the reset mends (commit f23df36,
+RTL of fedb9dd; `runs/r33_resets.rst`). It was placed on views written from
+the new partition's clock-tree database, so that it could start while the
+partition routed, and read the routed partition's views from the route onward.
+The functional SDC now times hold at the chain heads, so every hold repair
+reaches them, and the ECO round's closing incremental global route allows
+congestion as the level's full routes do (r32's round stopped there on
+GRT-0232; r33's passed it). Setup at SS read -220.7 ps at the end of the global
+route stage (r32: -241.5 ps), the route had 0 violations, and the ECO round's
+repair on the route's extracted wires reached -156.6 ps of setup and -72.0 ps
+of hold, on a memory port into `u_part3` (r32: -173.7 and -53.0 ps), with 4,750
+hold buffers. The round's detailed route had not ended when this revision
+landed, so r33's top has no final stage, GDS or sign-off run yet; its
+databases are rebuilt by `make signoff LEVEL=rre_top`. The top's scan shift
+simulation passes on r33's stitched top through all 20 chains (53,050 flops).
+The top's last routed database with a GDS is r31's (`runs/r31_top_eco.rst`),
+from before the reset mends: r30's
 route (`runs/r30_top_grid.rst`, laid out from synthesis with r29's partition
 views, whose LEF is r29b's) taken through the top's first ECO round on
 extracted wires and a threshold swap, then filled and streamed. The round
@@ -58,28 +74,25 @@ Top synthesis keeps memory words apart, so every memory flop carries its word
 and bit, and the top's `rtl` check now pairs every register and passes
 (r30c).
 
-The top's timing is not closed. After the round, setup reads -283.7 ps at SS
-(r30: -481.3 ps), hold -57.5 ps (r30: -99.9 ps), and the clock across the
-hierarchy has 126.9 ps of skew and 707.8 ps of insertion (r30: 154.3 and 735.5
-ps), with the partition pins at 377 to 394 ps. What limits setup now is the
-band's long data wires (`u_rsp_merge`, `u_dep_sb`), which sizing on routed
-wires cannot shorten; the top repairs neither setup nor hold at global route.
-The first whole top sign-off run to reach its end, r30c on r30's layout,
-ended in SIGNOFF FAIL with 20 checks passed. The run on r31 was stopped after
-2 hours 11 minutes to land, with 20 checks ended: `lvs` and `rtl` pass there,
-`slack`, `electrical`, `drc`, `size` and `gatesim` stay open, and `ir`,
-`macros`, `routing`, `clocks` and the SDC audits had not ended, so r31 has no
-verdict. The top's scan shift simulation
-passed on r30b through all 20 chains (53,048 flops); it has not run on r31.
-The gate-level bench fails on the top's synthesized netlist
-(`rre_top:gatesim`): every item fails from its second seed at a partition
-assertion 3 ns in, before the real reset has reached the partitions. The
-checks' `reset_seen` flag is set by the random start states of the reset
-synchronizer's unreset stages and the partition reset registers, which can
-raise a partition's reset for an edge and drop it again; the synthesis
-without `memory -nowiden` fails the same way at other seeds. A flag that
-waits for a reset held eight edges passes all 24 items, but it changes the
-partition's synthesized netlist, so it waits for the partition's next build.
+The top's timing is not closed. On r31's layout, after its ECO round, setup
+read -283.7 ps at SS, hold -57.5 ps and shift-mode hold -118.2 ps at a chain
+head, which no repair stage then reached; the clock across the hierarchy had
+126.9 ps of skew and 707.8 ps of insertion, with the partition pins at 377 to
+394 ps. r33's repair reaches -156.6 ps before its route (above). What limits
+setup is the band's long data wires (`u_rsp_merge`, `u_dep_sb`,
+`u_line_split`), which sizing on routed wires cannot shorten, and the hold that
+remains is on the partitions' memory ports, which pass through the top with no
+buffer. The first whole top sign-off run to reach its end, r30c on r30's
+layout, ended in SIGNOFF FAIL with 20 checks passed. The run on r31 was
+stopped after 2 hours 11 minutes, with 20 checks ended: `lvs` and `rtl` pass
+there, `slack`, `electrical`, `drc`, `size` and `gatesim` stay open, and
+`ir`, `macros`, `routing`, `clocks` and the SDC audits had not ended, so r31
+has no verdict. On r31 the gate-level bench failed on the top's synthesized
+netlist (`rre_top:gatesim:synth/*`) from its second seed, at a partition
+assertion 3 ns in, before the real reset had reached the partitions. The bench
+now holds the design's assertions off through the first 20 ns of power-on
+reset (commit 0b5a8c0), which makes the partition's gate-level runs pass, but
+no top gate-level run has used it yet.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -88,15 +101,20 @@ runs reach them through the memory response tag), and the RTL's immediate
 assertions fired from random start states before the first reset. With those
 changes and a bench that judges outputs once the reset has acted, the
 partition's `gatesim` and `rtl` checks pass (r15a). Later RTL changes need a
-reason from a report, a review or a failing test, given in the commit. One has
-been made since: the ordering queue's link tables are packed arrays (commit
+reason from a report, a review or a failing test, given in the commit. Two have
+been made since. The ordering queue's link tables are packed arrays (commit
 8bf1a4f), so that the top's `rtl` check can read the RTL within memory
-(`runs/r25e_top_signoff.rst`). The same commit packed the scoreboard's counters,
-which cost 2,400 cells in synthesis and went back in 4622663.
+(`runs/r25e_top_signoff.rst`); the same commit packed the scoreboard's counters,
+which cost 2,400 cells in synthesis and went back in 4622663. The top's resets
+were mended (commit fedb9dd, review rows R18, R35 and R36): the reset
+synchronizer releases through a third plain stage, so a pulse of any width
+holds the top in reset for three cycles, `apb_pready` and `apb_pslverr` are
+gated by the synchronized APB reset, and `STATUS[0]` reads 1 in every served
+read. The partition's RTL is unchanged.
 
 Function figures come from the sign-off runs of r19c on commit 310847c, of
 r22 on c5662d0, of r24b on ad843bd and of r25 and r25d (the top) on 9bbd219
-and 55c7fff, all with the RTL of 5eafe85, of r32 (the partition) on f2d3ed3,
+and 55c7fff, all with the RTL of 5eafe85, of r33 (the partition) on 88c1fd7, of r32 (the partition) on f2d3ed3,
 of r29b (the partition) on b6bf836,
 of r30 and r30b (the top, runs with `--only`) on b6bf836 and 9bf627a,
 of r30c (the top's whole run on r30's layout) on 9fec37f, of r31's sign-off
@@ -116,7 +134,8 @@ round onward, whose stages equal 9bbd219's), r25 on 07bf5f8 (route) and
 comments worded differently), r27 on 80ce95a with the RTL of 4622663 (the
 same RTL as f23cf08), through global route, r29 on d7eedc0 (its partition
 flow equals c9a6a4e's), r29b on b6bf836 (the ECO round onward), r32's
-partition on 58efd0b and r32's top on f2d3ed3, r30 on
+partition on 58efd0b and r32's top on f2d3ed3, r33's partition on b1e34cf and
+r33's top on f23df36, r30 on
 b6bf836 (its top stages equal c9a6a4e's), r30b on 9bf627a (fill onward) and
 r31 on r30's route with the ECO round of b6f7965, taken up from its repaired
 placement with 423d20f, and the threshold swap onward of 6ea11ff.
@@ -130,24 +149,24 @@ and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r33 sign-off |
-| gate-level bench, `rre_top` | all pass | 12 of 24: all 12 on the final netlist pass, all 12 on the synthesized netlist fail from their second seed, before the real reset reaches the partitions (the checks' reset guard; r25d: 24 of 24) | r31 sign-off |
+| gate-level bench, `rre_top` | all pass | 12 of 24 on r31: all 12 on the final netlist pass, all 12 on the synthesized netlist fail from their second seed, before the real reset reaches the partitions (r25d: 24 of 24); not run on r33 | r31 sign-off |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r33 sign-off |
 | final netlist against the RTL, `rre_top` | equal | `equiv` 6 of 6 (r31); `rtl` every item, with the memory flops named by word and bit (r30c; r25e: 15,552 unpaired memory flops) | r30c and r31 sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 28 of 30, 19 of 20 at the top | r33 sign-off; CI on 7a8215b, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps (r32: +8.4 and +10.5 ps) | r33 sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
-| core clock at SS, `rre_top`, global route | WNS 0 | -356.6 ps, TNS -403.5 ns; hold -85.6 ps (neither repaired there; r26: -292.3 and -153.4 ps) | r30 |
-| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -283.7 ps, 4,077 endpoints (r30: -481.3 ps); hold -6.0 ps at SS, -54.1 ps at FF on a memory port into `u_part3` (r30: -99.9 ps); shift-mode hold -118.2 ps | r31 sign-off |
+| core clock at SS, `rre_top`, global route | WNS 0 | -220.7 ps, TNS -192.0 ns; hold -74.6 ps, on the memory ports into `u_part3` (r32: -241.5 ps; r30: -356.6 ps) | r33 |
+| core clock at SS, `rre_top`, routed and extracted | WNS 0 | r33, the ECO round's repair on the route's wires: -156.6 ps, TNS -171.4 ns, hold -72.0 ps on `u_part3/mem_req_credit`; r31 at sign-off: -283.7 ps, 4,077 endpoints, hold -6.0 ps at SS and -54.1 ps at FF on a memory port into `u_part3`, shift-mode hold -118.2 ps | r33 ECO log, r31 sign-off |
 | flat timing across the hierarchy | WNS 0 | SS setup -283.7 ps (across the boundary -139.3 ps), hold -6.0 ps; FF setup -17.4 ps, hold -55.8 ps (r30: -481.3, -70.8, -55.6, -112.2 ps) | r31, `make flat-timing` |
 | partition clock latency at SS | 200 ps inside a partition | 266.5 ps after the clk pin, flat (r22: 225 to 345 ps from the port) | r31 `make clock-hierarchy` |
 | top clock, band registers at SS | within 100 ps, insertion at most 595 ps | 546 to 603 ps (57 ps), insertion 603 ps, on the placement estimate (r21); routed and flat, insertion 707.8 ps, skew 126.9 ps, partition pins at 377 to 394 ps (r31, after the delay chains were set again on extracted wires; r30: 735.5 ps, 154.3 ps, 351 to 397 ps) | r21, r31 `make clock-hierarchy` |
 | port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top `flit_data_reg[5]` +38.1 ps at SS, flat (r30: +66.6 ps); partition 28.5 ps | r31 `make clock-hierarchy`, r29b sign-off |
 | cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 (32,726 with buffers and ties aside) | r33 sign-off |
-| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,743 with buffers and ties aside, 57,045 in all (r25d: 52,619) | r30 sign-off |
+| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,743 with buffers and ties aside, 57,045 in all (r30); 57,013 in all on r33's RTL, not yet counted by the sign-off | r30 sign-off, r33 synthesis log |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
-| top global route overflow (R9) | 0 | 60 after the last route (49 at the first), most beside the west descriptor SRAM; r26: 58, r23: 258 | r30, r26, r23 |
-| top detailed route | 0 violations | 0 after the ECO round's route, in seven rounds (r30: 0 after six; r25: 16 after eight) | r30, r31 |
+| top global route overflow (R9) | 0 | 124 after the global route stage (M6 61, M4 29, M2 21), which the detailed route cleared; r30: 60, r23: 258 | r33, r30, r23 |
+| top detailed route | 0 violations | 0 (r33's route, 3,354 s); 0 after r31's ECO round's route, in seven rounds | r33, r31 |
 | partition global route overflow | 0 | 0 | r33 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r32 and r29b: PASS) | r33 sign-off |
 | `signoff run`, `rre_top` | SIGNOFF PASS | SIGNOFF FAIL on r30's layout, 20 checks passed; failed `rtl` (its pending row only), `lvs` (r30's wells, which r30b's fill mends) and `clocks` | r30c sign-off |
@@ -161,25 +180,25 @@ and of r30c's whole run for `rre_top`, written by `signoff run --record`.
 | power, `rre_part` at TT, workload | reported | 45.21 mW | r33 sign-off |
 | power, `rre_top` at TT, workload | reported | 239.76 mW, each partition at 45.02 mW | r30 sign-off, `--only power` |
 | SLVT share | at most 28% of cells | partition 9.6% routed; flat 10.5% of 262,926 cells | r29b own checks, r31 `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the routed partition (8,577 flops) and on the routed top (20 chains, 53,048 flops) | CI, r29b and r30b own checks |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the partition (8,577 flops) and on r33's stitched top (20 chains, 53,050 flops) | CI, r33 `make scan-shift LEVEL=rre_top` |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- The top routes clean (r30: six rounds; r31's ECO round: seven) now that cell-free
-  channels keep the west descriptor SRAM's pin edge and north-west corner
-  clear (commit 55c7fff). Its global route still leaves 60 overflows, most at
-  that corner, which the detailed router clears.
+- The top routes clean (r33: 0 violations; r31's ECO round: seven rounds).
+  Its global route still leaves overflows (124 in r33, mostly on M6), which
+  the detailed router clears.
 - The tied partition outputs no longer meet in the top's LVS (r25, with r22's
   partition, which gives each tied port its own tie cell).
-- Top timing is not closed. After r31's ECO round the final stage reads
-  setup -283.7 ps at SS and hold -57.5 ps (r30: -481.3 and -99.9 ps). The
-  worst paths run inside the band (`u_rsp_merge`, `u_dep_sb`) over long
-  wires, with the clock skew between their registers down to about 34 ps
-  after pessimism removal. The hold that remains is on the partitions'
-  memory ports, which pass through the top with no buffer. The top repairs
-  neither setup nor hold at global route, so the next top run must shorten
-  the band's wires at placement or repair at global route.
+- Top timing is not closed. r33's ECO repair reaches -156.6 ps of setup at SS
+  and -72.0 ps of hold on the route's wires, before the round's route; r31's
+  final stage read -283.7 and -57.5 ps. The worst paths run inside the band
+  (`u_rsp_merge`, `u_dep_sb`, `u_line_split`) over long wires. The hold that
+  remains is on the partitions' memory ports, which pass through the top with
+  no buffer. The chain heads' hold (-118.2 ps in shift mode on r31) is now
+  timed in functional mode, where every repair stage reads it, and the final
+  stage reports shift-mode hold (`reports/final_shift.txt`); r33 has not
+  reached that stage, so the mend is not yet measured at sign-off.
 - Slew at the top: see the table (r31); the ECO round splits nets over 290 ps
   on the extracted wires, but the nets that it makes are extracted only after
   the next route.
@@ -192,16 +211,12 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   budget. The APB registers' clock gate is an ICGx1 driving 20 flops, whose
   clock pins see 125.6 ps of slew at TT against 60 ps (`rre_top:clocks`): the
   top's group sizing covers the core clock only.
-- The gate-level bench fails on the top's synthesized netlist
-  (`rre_top:gatesim`): all 12 items fail from their second seed at
-  `rre_part_lreq.sv:239` 3 ns in, before the real reset has reached the
-  partitions, because the random start states of the reset synchronizer and
-  the partition reset registers set the checks' `reset_seen` flag early. A
-  flag that waits for a reset held eight edges passes all 24 items (commit
-  c3fec59, reverted in 4d2720f): written plainly it moves the partition's
-  synthesized netlist (35,216 to 35,142 cells), and under `` `ifdef SYNTHESIS``
-  the sign-off's design check refuses it. It waits for the partition's next
-  build.
+- The gate-level bench failed on r31's synthesized top netlist
+  (`rre_top:gatesim:synth/*`): every item from its second seed, at
+  `rre_part_lreq.sv:239` 3 ns in, before the real reset had reached the
+  partitions. The bench now holds the design's assertions off through the
+  first 20 ns of power-on reset (commit 0b5a8c0); the partition's gate-level
+  runs pass with it, and the top's have not run since.
 - The top's IR drop (`rre_top:ir`): 2.66% on VDD and 2.71% on VSS against
   1.75% with the new grid (r30). The check's voltage file holds one node for
   each partition, at its middle (`u_part0` at 62.145, 183.4 um), and its
@@ -242,7 +257,7 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   leaking during reset, a data bit tied to reset, the test-mode reset bypass
   removed), but those copies are not kept as cases in the repository.
 - The scan shift simulation of the whole top takes over an hour, so CI runs
-  the partition's only. It passed on r25's routed top (20 chains, 53,048
+  the partition's only. It passes on r33's stitched top (20 chains, 53,050
   flops). The stitch ends no chain on a synchronizer's first stage, but a flop
   fed straight from an input port of another clock would not be seen.
 - The flat checks: flat timing runs on real data (r25d, with r24's
@@ -277,9 +292,10 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 14 minutes on this machine,
-from a clean clone of f2d3ed3: 24 of 24 steps passed in 757 s (later commits
-change documents, `runs/` and `signoff/pending` only). Other targets:
+through a partition. A whole `make check` took 15 minutes on this machine,
+from a clean clone of 7a8215b: 24 of 24 steps passed in 915 s (later commits
+change documents, `runs/`, `signoff/pending`, a comment in
+`scripts/flat_timing.tcl` and the partition's view rule in the Makefile). Other targets:
 
 | target | does |
 |---|---|
