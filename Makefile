@@ -103,8 +103,9 @@ $(PARTITION_DIR)/rre_part_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef 
 
 $(PARTITION_DIR)/rre_part.lef: $(PARTITION_DIR)/rre_part_slow.lib
 
-# Views from the globally routed partition, with estimated wires and the routed view's LEF, so that
-# the top can be placed and given its tree while the partition routes:
+# Views from the globally routed partition, with estimated wires, so that the top can be placed and
+# given its tree while the partition routes. The top's database keeps their LEF, whose obstructions
+# are the unrouted partition's:
 #   make early-views; make LEVEL=rre_top PARTITION_DIR=$(EARLY_DIR) -o abstract grt
 #   make LEVEL=rre_top -o build/rre_top/grt.odb gds
 EARLY_DIR := build/rre_part_early
