@@ -141,13 +141,122 @@ The ECO round on the route's extracted wires, on the routed partition's views
     route              5,532 cells added, 6,978 new, resized or moved
 
 The round's incremental global route ended with GRT-0115 (routing finished
-with congestion) where r32's had stopped on GRT-0232. Its detailed route of
-the whole top had reached its third round (9,600 violations at 40%) when the
-session landed, so r33's top has no final stage, no GDS and no sign-off run;
-its figures are the repair's above, on the first route's wires.
+with congestion) where r32's had stopped on GRT-0232. Its detailed route had
+reached its third round when the first part of this run was committed.
 
-Own checks
-----------
+The round was then taken up from its repaired placement
+(``ECO_FROM_PLACED=1``, on 33eb067, whose top stages equal f23df36's), and the
+stages after it ran on the same commit::
+
+    eco            global route 183 congestion regions (GRT-0115); detailed route of the whole top
+                   47,028 violations after round 0, 0 after round 8, 56:50 on 12 threads, peak 29.0 GB;
+                   the stage took 4,101 s
+    vt_swap        before the swap worst slack max -197.4, TNS -202.5 ns; worst slack min -48.3
+                   after the swap of 1,201 cells: worst slack max -172.0, TNS -135.7 ns
+    final          worst slack max -172.0, TNS -135.7 ns; worst slack min -45.6 (u_part3/mem_req_credit)
+                   mean clock arrival 607.2 ps at SS, 434.9 ps at FF; SLVT 14.5% of the top's cells
+                   0 antenna violations; 823,258 fill cells
+    final_shift    hold in shift mode -46.4 (u_part3/mem_req_credit); the APB group +12.8
+
+Setup came out 15 ps worse than the repair's estimate on the first route's
+wires (-156.6 ps), and the threshold swap took 25 ps back from the ECO route's
+-197.4 ps. The worst setup stays in the band (``u_dep_sb.unit_select[0]_reg[43]``
+to ``u_dep_sb.lines[58]_reg[3]``), and the worst hold on the memory ports into
+``u_part3``.
+
+Sign-off of the top
+-------------------
+
+The top's sign-off ran on 33eb067 as seven ``signoff run --only`` lanes side
+by side (``-j 2`` or ``-j 3`` each, ``-D build`` and ``-D partition_views``
+pointing at the r33 databases and views), each with its own ``--out``, so the
+top has no whole run and no verdict. Lines from the lanes::
+
+    logic    structure 7/7, equiv 6/6, crossings 7/7 pass; gatesim 24 of 25: every bench item on the
+             synthesized and the final netlist passes, and the 25th says that nothing fails under the
+             pending row rre_top:gatesim:synth/* (removed); size 52,701 cells (at most 51,000), open
+    layout   placement 4/4, grid 7/7, routing 6/6, lvs 7/7 pass; macros 14 of 15: lef/rre_part, 12
+             differences from the LEF that the layout was made with (the obstructions on the threshold
+             layers and M1 to M6); levels failed in this lane (no run of the partition's own had
+             judged this GDS) and passed once the partition's whole run was repeated in the same
+             checkout (below); goals had no bench figures to read in a lane without the bench
+    rtl      rtl 6/6 pass (2,770 s)
+    timing   parasitics 3/3, corners 11/11 pass; slack 35 of 42:
+               setup/func/SS   -171.97 ps, 3,224 of 43,201 endpoints, 135.7 ns in all
+                               u_dep_sb.unit_select[0]_reg[43] to u_dep_sb.lines[58]_reg[3]
+               hold/func/SS    -3.2 ps, 3 endpoints (u_ord_q.next_link_reg[2874] to [2835]/SI)
+               hold/func/TT    -19.2 ps, 239 endpoints; hold/func/FF -48.8 ps, 886 endpoints,
+                               both on mem3_req_credit to u_part3/mem_req_credit; shift mode alike
+             electrical 6 of 13: slew 151 pins over at SS (worst _68809_/B 504.5 ps), 74 at TT,
+             76 at FF; port_buffers, 2,572 memory ports with no buffer
+             clocks had not ended when the record was committed (its shift-mode audit at
+             SS still running)
+    power    power 4/4 pass; ir 2/2 pass at 60.9 mW, with the partition at its Liberty's power alone,
+             because this lane found no run of the partition that had judged its GDS
+    power2   (after the partition's run below) power 4/4 pass at 241.76 mW, each rre_part at the
+             45.21 mW of its own run; ir open: drop/VDD 2.6706 % (18.7 mV at u_part0),
+             drop/VSS 2.7247 % (19.1 mV at u_part2), at most 1.75; levels 1/1 pass
+    audits   sdc, constrained, exceptions had not ended when the record was committed
+             (the shift-mode audit at SS still running after 1 hour 45 minutes)
+    drc      drc 3 of 4: rule/M4.W.3, 872 markers in 290 of 1,450 windows (6,021 s); the
+             other judged rules pass; make drc-blackbox-markers: 872 on a supply pin of
+             fakeram7_64x256 or fakeram7_64x28 inside the 4 partitions, 0 elsewhere, PASS
+
+The partition's whole run was repeated on 33eb067 in the checkout from which
+the top's lanes ran (``signoff run signoff/rre_part.toml -j 4 -D
+build=build/rre_part --out build/signoff/rre_part``, 1,416 s): SIGNOFF PASS,
+27 passed, with the figures of the first run (``lock`` is N/A there, since
+that checkout has no lock folder beside it). The first run's folder, read
+through a link, had not satisfied ``levels``; where the two differ was not
+traced.
+
+The own checks on the final databases of both levels::
+
+    flat timing slow   setup -172.0 ps (top), -142.4 ps across the boundary (lreq_data_reg[186]
+                       into u_part3); hold -3.2 ps (top, u_ord_q); inside each partition +12.6, +9.8
+    flat timing fast   setup +193.0 ps; hold -47.6 ps across the boundary (mem3_req_credit into
+                       u_part3/u_issue.credit_pin_reg, 573 endpoints), -34.4 ps in the top (266)
+    clock hierarchy    SS: insertion 729.4 ps, skew 157.9 ps, partition pins 393.6 to 413.0 ps,
+                       266.5 ps inside; tx_flit_reg[229] -35.5 ps from the mean (11 bars missed)
+                       FF: skew 140.8 ps, pins 253.0 (u_part0) to 319.2 ps (u_part3), 205.2 ps
+                       inside; u_rx_dec.credits_out_reg[6] +42.4 ps (7 bars missed)
+    vt share           SLVT 11.0% of 263,159 cells, flat (top 14.5%, partition 9.6%): PASS
+    scan shift         PASS (20 chains, 53,050 flops, 6,323 shift cycles; make scan-shift on
+                       both final databases, 3,069 s)
+
+Probes, not kept as checks
+--------------------------
+
+The partition taps' clock paths (one session a corner, on the final database
+and SPEF)::
+
+    tap       cells ahead of clk                       SS (ps)   FF (ps)
+    u_part0   BUFx24 SL, 15 BUFx2 L, 2 BUFx24 SL        411.3     245.6
+    u_part1   BUFx24 SL, 11 BUFx2 L, 3 BUFx24 SL        418.1     270.8
+    u_part2   BUFx24 SL, 4 BUFx2 L, 4 BUFx24 SL         399.7     293.5
+    u_part3   6 BUFx24 SL                               395.6     315.2
+
+The chains of BUFx2 that balance the taps at SS speed up at FF, and the wire
+that stands for them ahead of ``u_part3`` does not, so the taps come apart by
+70 ps at FF in the opposite order. The hold misses on the memory ports into
+``u_part3`` at FF follow from it.
+
+Hold from each scan input to its chain head, at FF, with the corner alone
+loaded: in shift mode every head reads +9.5 ps or more, but OpenSTA leaves
+the registers behind a clock gate whose test enable is held at 1 untimed
+there, and ``scan_in[18]``'s head is one; with the functional SDC, where the
+gate passes the clock, ``scan_in[18]`` to ``u_ord_q.stage_link_reg[133]/SI``
+reads -4.7 ps and the others +7.0 ps or more (``scan_in[17]``, r31's worst at
+-118.2 ps, +12.5 ps).
+
+The partition abstract in the top's database: a walk over every signal wire
+and via of r33's final database found no shape on M1 to M6 or on M7 within the
+strips between the early abstract's obstructions (1.08 to 113.13 um) and the
+routed abstract's (0.037 to 114.179 um) of any partition; the same walk over
+the whole die on M2 found 25,788, so it sees shapes where they are.
+
+Earlier own checks
+------------------
 
 The scan shift simulation of the stitched top (``make scan-shift
 LEVEL=rre_top`` on r33's ``stitch.odb`` and the partition's) passes::
@@ -155,6 +264,4 @@ LEVEL=rre_top`` on r33's ``stitch.odb`` and the partition's) passes::
     scan shift: PASS (20 chains, 53050 flops, 6323 shift cycles)
 
 CI on 7a8215b passed all 24 steps in 915 s, with the top's mutants at 28 of 30
-and 19 of 20. Not run on r33: the top's sign-off checks, flat timing, the
-clock across the hierarchy and the threshold share, which need the final
-stage.
+and 19 of 20.
