@@ -275,10 +275,8 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 15 minutes on this machine,
-from a clean clone of 7a8215b: 24 of 24 steps passed in 915 s (later commits
-change documents, `runs/`, `signoff/pending`, a comment in
-`scripts/flat_timing.tcl` and the partition's view rule in the Makefile). Other targets:
+through a partition. A whole `make check` took 13 minutes on this machine,
+from a clean clone of 8885f55: 24 of 24 steps passed in 783 s. Other targets:
 
 | target | does |
 |---|---|
