@@ -189,15 +189,15 @@ top has no whole run and no verdict. Lines from the lanes::
                                both on mem3_req_credit to u_part3/mem_req_credit; shift mode alike
              electrical 6 of 13: slew 151 pins over at SS (worst _68809_/B 504.5 ps), 74 at TT,
              76 at FF; port_buffers, 2,572 memory ports with no buffer
-             clocks had not ended when the record was committed (its shift-mode audit at
-             SS still running)
+             clocks 16 of 17: every item passes, and the 17th says that nothing fails under
+             the pending row rre_top:clocks (removed) (9,663 s)
     power    power 4/4 pass; ir 2/2 pass at 60.9 mW, with the partition at its Liberty's power alone,
              because this lane found no run of the partition that had judged its GDS
     power2   (after the partition's run below) power 4/4 pass at 241.76 mW, each rre_part at the
              45.21 mW of its own run; ir open: drop/VDD 2.6706 % (18.7 mV at u_part0),
              drop/VSS 2.7247 % (19.1 mV at u_part2), at most 1.75; levels 1/1 pass
-    audits   sdc, constrained, exceptions had not ended when the record was committed
-             (the shift-mode audit at SS still running after 1 hour 45 minutes)
+    audits   sdc 21/21, constrained 19/19, exceptions 3/3 pass (9,684 s; each mode's audit at SS
+             about 70 minutes on one thread)
     drc      drc 3 of 4: rule/M4.W.3, 872 markers in 290 of 1,450 windows (6,021 s); the
              other judged rules pass; make drc-blackbox-markers: 872 on a supply pin of
              fakeram7_64x256 or fakeram7_64x28 inside the 4 partitions, 0 elsewhere, PASS

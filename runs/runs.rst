@@ -61,5 +61,5 @@ r33   rre_part  threshold swap       +12.6     0           +9.8   0 (GR)        
 r33   rre_top   global route         -220.7    -191,953    -75    124 (GR)           reset mends, chain-head hold in functional mode; views from the partition's tree
 r33   rre_top   ECO repair           -156.6    -171,366    -72    124 (GR)      0    route 0 violations; ECO route passed GRT-0232, its detailed route not ended at landing
 r33   rre_top   final                -172.0    -135,672    -46    124 (GR)      0    ECO round taken up from its placement, route 0 violations; threshold swap of 1,201 cells
-r33   rre_top   sign-off, lanes      -172.0    -135,672    -49    124 (GR)      0    seven --only lanes: slack, electrical, size, macros, ir open; clocks and SDC audits not ended at commit
+r33   rre_top   sign-off, lanes      -172.0    -135,672    -49    124 (GR)      0    seven --only lanes: slack, electrical, size, macros, ir, drc (tool: row) open; the rest pass
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -48,18 +48,15 @@ violations. The final stage reads -172.0 ps of setup at SS (TNS -135.7 ns) and
 verdict of its own. Of the checks that judge the layout:
 
 - pass: `placement`, `grid`, `routing`, `lvs`, `corners`, `parasitics`,
-  `structure`, `equiv`, `crossings`, `rtl`, `gatesim` (every item on both
-  netlists), `power` and `levels`;
+  `clocks`, `sdc`, `constrained`, `exceptions`, `structure`, `equiv`,
+  `crossings`, `rtl`, `gatesim` (every item on both netlists), `power` and
+  `levels`;
 - fail or open: `slack` (setup -172.0 ps at SS in functional mode, 3,224
   endpoints; hold -3.2 ps at SS, -19.2 ps at TT and -48.8 ps at FF, worst on
   the memory ports into `u_part3`), `electrical` (151 pins over 320 ps at SS;
   2,572 memory ports with no buffer), `size` (52,701 cells against 51,000),
   `macros` (the database keeps the partition's early abstract, below), `ir`
-  (2.67% and 2.72% against 1.75%) and `drc` (its `tool:` row only);
-- not ended when this revision was committed: `clocks` and the SDC audits
-  (`sdc`, `constrained`, `exceptions`), whose shift-mode audit at SS was still
-  running after 1 hour 45 minutes; r30c's whole run failed `clocks` and
-  passed the audits.
+  (2.67% and 2.72% against 1.75%) and `drc` (its `tool:` row only).
 
 The own checks on the same layout: flat timing and the clock across the
 hierarchy fail on the figures below, the SLVT share passes (11.0%), and
@@ -163,7 +160,7 @@ with the ECO round of b6f7965, taken up from its repaired placement with
 | top detailed route | 0 violations | 0 after the route (3,354 s) and 0 after the ECO round's route of the whole top (nine rounds, 56:50) | r33 |
 | partition global route overflow | 0 | 0 | r33 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r32 and r29b: PASS) | r33 sign-off |
-| `signoff run`, `rre_top` | SIGNOFF PASS | no whole run on r33: seven `--only` lanes, in which `slack`, `electrical`, `size`, `macros`, `ir` and `drc` (its `tool:` row) stay open and `clocks` and the SDC audits had not ended at commit (r30c, r30's layout: SIGNOFF FAIL, 20 checks passed) | r33 sign-off lanes |
+| `signoff run`, `rre_top` | SIGNOFF PASS | no whole run on r33: seven `--only` lanes, in which `slack`, `electrical`, `size`, `macros`, `ir` and `drc` (its `tool:` row) stay open and every other check that judges the layout passes (r30c, r30's layout: SIGNOFF FAIL, 20 checks passed) | r33 sign-off lanes |
 | static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.55% on VSS | r33 sign-off |
 | static IR drop, `rre_top` | 1.75% | 2.67% on VDD, 2.72% on VSS, at 241.76 mW (r30: 2.66% and 2.71%) | r33 sign-off |
 | partition detailed route | 0 violations | 0, and 0 after the ECO round | r33 |
@@ -186,10 +183,9 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   `part_clock_insertion`): insertion, skew and the partition pins are over
   their budgets, and the partition taps, balanced at SS by delay chains, come
   out in the opposite order at FF.
-  The APB registers' clock gate is an ICGx1 driving 20 flops, whose clock pins
-  saw 125.6 ps of slew at TT against 60 ps on r30c (`rre_top:clocks`): the
-  top's group sizing covers the core clock only. r33's `clocks` check had not
-  ended at commit.
+  The sign-off's `clocks` check passes on r33 (its port registers within
+  its bar of the mean); the flat check's own 30 ps bar (R11) is missed by
+  `tx_flit_reg[229]` at SS and `u_rx_dec.credits_out_reg[6]` at FF.
 - Slew at the top (`rre_top:electrical`): the ECO round splits nets over
   290 ps on the extracted wires, but the nets that it makes or splits are
   extracted only after its route, and 151 pins end over 320 ps. The memory
@@ -223,7 +219,8 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   hold buffers in r33's ECO round, on top of the repair after the tree.
 - The top has no whole sign-off run on r33; the lanes give no verdict, and the
   `goals` check, which reads the bench's figures, has nothing to read in a lane
-  without the bench.
+  without the bench. The timing audits and `clocks` took 2 hours 41 minutes in
+  their lanes.
 - The flow's shift-mode hold report (`reports/final_shift.txt`) leaves the
   registers behind a clock gate whose test enable is held at 1 untimed, as
   OpenSTA does; `scan_in[18]`'s chain head is one (-4.7 ps at FF with the
