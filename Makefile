@@ -104,10 +104,11 @@ $(PARTITION_DIR)/rre_part_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef 
 $(PARTITION_DIR)/rre_part.lef: $(PARTITION_DIR)/rre_part_slow.lib
 
 # Views from the globally routed partition, with estimated wires, so that the top can be placed and
-# given its tree while the partition routes. The top's database keeps their LEF, whose obstructions
-# are the unrouted partition's:
-#   make early-views; make LEVEL=rre_top PARTITION_DIR=$(EARLY_DIR) -o abstract grt
-#   make LEVEL=rre_top -o build/rre_top/grt.odb gds
+# given its tree while the partition routes. Their LEF's obstructions are the unrouted partition's,
+# so the top stops at its tree and, once the partition's own views are written, moves onto their
+# LEF (abstract_swap, below) and routes from there:
+#   make early-views; make LEVEL=rre_top PARTITION_DIR=$(EARLY_DIR) -o abstract cts
+#   make LEVEL=rre_top -o build/rre_top/cts.odb gds
 EARLY_DIR := build/rre_part_early
 .PHONY: early-views
 early-views: $(BUILD_DIR)/grt.odb flow/abstract.tcl
@@ -150,8 +151,15 @@ $(BUILD_DIR)/tree.odb: $(BUILD_DIR)/placed.odb $(CLOCK_TREE_SCRIPT) flow/clock_g
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/clock_repair.tcl
 	$(call run_stage,clock_repair,$(OPENROAD) flow/clock_repair.tcl)
 
-$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl
-	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+# A database keeps the LEF that it was floorplanned with, so before its first route the top's design
+# moves into a database read with the partition's LEF in PARTITION_DIR. The top then routes on the
+# abstract that it is signed off with, whichever views gave its placement and tree.
+ROUTE_START := $(if $(filter rre_top,$(LEVEL)),cts_views.odb,cts.odb)
+$(BUILD_DIR)/cts_views.odb: $(BUILD_DIR)/cts.odb $(PARTITION_DIR)/rre_part.lef flow/abstract_swap.tcl
+	$(call run_stage,abstract_swap,SWAP_FROM=cts.odb SWAP_TO=cts_views.odb $(OPENROAD) flow/abstract_swap.tcl)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/$(ROUTE_START) flow/global_route.tcl
+	$(call run_stage,global_route,ROUTE_START=$(ROUTE_START) $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb flow/detail_route.tcl
 	$(call run_stage,detail_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/detail_route.tcl)

@@ -5,7 +5,8 @@ set corner $::env(VIEW_CORNER)
 read_libraries $corner
 # VIEW_SOURCE=grt writes early views from the globally routed partition, with estimated wires,
 # so that the top's tree can start while the partition routes. Its LEF has the routed LEF's size and
-# pins, but obstructions that end at the core margin, where the routed partition's reach its edge.
+# pins, but obstructions that end at the core margin, where the routed partition's reach its edge:
+# the top is placed and given its tree on it, and routed on the routed LEF (flow/abstract_swap.tcl).
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 read_db $build/$source.odb
 

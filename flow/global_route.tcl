@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_tree_stage cts.odb
+# The top starts from its tree moved onto the partition's final LEF (the Makefile's ROUTE_START).
+load_tree_stage [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "cts.odb"}]
 keep_unbuffered_ports
 
 set_dont_use $dont_use_cells
