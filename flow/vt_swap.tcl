@@ -57,6 +57,11 @@ if {[info exists vt_slew_limit]} {
   foreach driver [lsort -unique $drivers] {
     set inst [get_cells -of_objects [get_pins $driver]]
     set cell [get_name [get_lib_cells -of_objects $inst]]
+    # A partition's output pin has no threshold to swap.
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $cell]} {
+      puts "slew: $driver is a pin of $cell, which has no threshold flavours"
+      continue
+    }
     set faster [dict get {L R R SL SL {}} [regsub {^.*_ASAP7_75t_} $cell {}]]
     if {$faster eq ""} {
       puts "slew: $driver is on the fastest threshold already"
