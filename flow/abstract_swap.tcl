@@ -24,6 +24,13 @@ foreach inst [$old_block getInsts] {
   }
 }
 set untouchable_nets [lmap net [$old_block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+# Nor does it carry the global connection rules, without which the stages' global_connect ties no
+# cell to a supply (r34's first pass: 1,658,682 supply pins on no net in the grid check).
+set connections [lmap rule [$old_block getGlobalConnects] {
+  set region [$rule getRegion]
+  list [[$rule getNet] getName] [expr {$region eq "NULL" ? "" : [$region getName]}] \
+    [$rule getInstPattern] [$rule getPinPattern]
+}]
 odb::write_def $old_block $def_file
 odb::dbDatabase_destroy $old
 
@@ -51,6 +58,13 @@ foreach name $untouchable_nets {
 }
 puts "placement status restored on $restored cells; don't-touch on [llength $untouchable_insts] cells\
   and [llength $untouchable_nets] nets"
+foreach connection $connections {
+  lassign $connection net region inst_pattern pin_pattern
+  odb::dbGlobalConnect_create [$block findNet $net] [expr {$region eq "" ? "NULL" : [$block findRegion $region]}] \
+    $inst_pattern $pin_pattern
+}
+puts "global connection rules: [llength [$block getGlobalConnects]]"
+global_connect
 set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
 puts "moved $from onto $partition_views/rre_part.lef"
 puts "cells, nets, ports before: $old_counts"
