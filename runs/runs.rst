@@ -62,4 +62,6 @@ r33   rre_top   global route         -220.7    -191,953    -75    124 (GR)      
 r33   rre_top   ECO repair           -156.6    -171,366    -72    124 (GR)      0    route 0 violations; ECO route passed GRT-0232, its detailed route not ended at landing
 r33   rre_top   final                -172.0    -135,672    -46    124 (GR)      0    ECO round taken up from its placement, route 0 violations; threshold swap of 1,201 cells
 r33   rre_top   sign-off, lanes      -172.0    -135,672    -49    124 (GR)      0    seven --only lanes: slack, electrical, size, macros, ir, drc (tool: row) open; the rest pass
+r34   rre_top   final                -158.6    -180,347    -52    186 regions   0    r33's repaired placement moved onto the routed abstract, routed again; 1,551 cells swapped
+r34   rre_top   sign-off, whole      -158.6    -180,347    -55    186 regions   0    SIGNOFF FAIL: clocks (port_skew FF); open slack, electrical, size, ir, drc; 23 passed
 ====  ========  ===================  ========  ==========  =====  ============  ===  ================================================

@@ -14,7 +14,7 @@ top `rre_top` with four hardened copies of the partition `rre_part`, 26 SRAMs
 
 ![rre_part routed and filled (run r33)](doc/images/rre_part_routed.png)
 
-![rre_top routed and filled (run r33), partitions as their abstracts](doc/images/rre_top_routed.png)
+![rre_top routed and filled (run r34), partitions as their abstracts](doc/images/rre_top_routed.png)
 
 The specification is `doc/plan.rst` (block plan, floorplan and clocking) and
 `doc/interface.rst` (ports and registers, the document to verify from). The
@@ -36,50 +36,63 @@ current one) ends its sign-off run in SIGNOFF PASS with all 27 checks, at
 A second whole run of the partition on 33eb067, which the top's `levels`
 check reads, ended in SIGNOFF PASS as well, with the same figures.
 
-The top (r33) was laid out from synthesis: through the route on commit
-f23df36 (RTL of fedb9dd), placed on partition views written from the
-partition's clock-tree database so that it could start while the partition
-routed, and routed on the routed partition's views; the ECO round on the
-route's extracted wires, the threshold swap, fill, final stage and GDS ran on
-33eb067, whose top stages equal f23df36's. Both detailed routes end with 0
-violations. The final stage reads -172.0 ps of setup at SS (TNS -135.7 ns) and
--45.6 ps of hold. The top's sign-off ran on 33eb067 as seven `signoff run
---only` lanes side by side, each with its own output folder, so it has no
-verdict of its own. Of the checks that judge the layout:
+The top (r34) is r33's layout routed again on the routed partition's
+abstract. r33 was laid out from synthesis (through the route on commit f23df36,
+RTL of fedb9dd; the ECO round's repair on 33eb067), placed and given its tree
+on partition views written from the partition's clock-tree database so that it
+could start while the partition routed. r34 takes r33's repaired placement from
+its ECO round, moves it into a database read with the routed partition's LEF
+(`flow/abstract_swap.tcl`, commit b84c8db), and routes the whole top again from
+it, globally and in detail (0 violations after nine rounds). The threshold
+swap, fill, final stage and GDS ran on 754f034, after
+`flow/patches/r34_supply_rules.tcl` set again the supply connection rules that
+the move of b84c8db had lost (the move now keeps them). The final stage reads
+-158.6 ps of setup at SS (TNS -180.3 ns) and -52.4 ps of hold.
 
-- pass: `placement`, `grid`, `routing`, `lvs`, `corners`, `parasitics`,
-  `clocks`, `sdc`, `constrained`, `exceptions`, `structure`, `equiv`,
-  `crossings`, `rtl`, `gatesim` (every item on both netlists), `power` and
-  `levels`;
-- fail or open: `slack` (setup -172.0 ps at SS in functional mode, 3,224
-  endpoints; hold -3.2 ps at SS, -19.2 ps at TT and -48.8 ps at FF, worst on
-  the memory ports into `u_part3`), `electrical` (151 pins over 320 ps at SS;
-  2,572 memory ports with no buffer), `size` (52,701 cells against 51,000),
-  `macros` (the database keeps the partition's early abstract, below), `ir`
-  (2.67% and 2.72% against 1.75%) and `drc` (its `tool:` row only).
+The top's whole sign-off run on 754f034 (`runs/r34_top_final_abstract.rst`)
+ends in SIGNOFF FAIL, with 23 checks passed:
+
+- pass: `lock`, `design`, `bench`, `structure`, `equiv`, `crossings`,
+  `coverage`, `mutants`, `gatesim` (24 of 24 items), `rtl`, `placement`,
+  `macros` (15 of 15: the database now holds the routed abstract), `grid`,
+  `routing`, `lvs`, `corners`, `parasitics`, `power` (241.73 mW), `sdc`,
+  `constrained`, `exceptions`, `levels` and `goals`;
+- fail: `clocks`, on one item: at FF, 10 of 549 port registers sit over the
+  bar from the top's mean arrival (worst `flit_data_reg[39]`, 51.9 ps against
+  45.5 ps);
+- open: `slack` (setup -158.6 ps at SS in functional mode, 3,230 endpoints;
+  hold -25.3 ps at SS, -32.9 ps at TT and -55.1 ps at FF, on the memory credit
+  inputs into `u_part1` and `u_part3`), `electrical` (169 pins over 320 ps at
+  SS, worst 488.4 ps; 2,572 memory ports with no buffer), `size` (52,701 cells
+  against 51,000), `ir` (2.67% and 2.72% against 1.75%) and `drc` (its `tool:`
+  row only).
 
 The own checks on the same layout: flat timing and the clock across the
-hierarchy fail on the figures below, the SLVT share passes (11.0%), and
-the scan shift simulation of the final top passes (20 chains, 53,050 flops).
+hierarchy fail on the figures below, the SLVT share passes (11.1%), the scan
+shift simulation of the final top passes (20 chains, 53,050 flops), and every
+one of the 872 DRC markers lies on an SRAM supply pin inside a partition
+(`make drc-blackbox-markers`).
 
 What keeps the top from closing:
 
-- Setup in the band. The worst paths run inside the dependency scoreboard and
-  the response merge (`u_dep_sb`, `u_rsp_merge`) over long wires, which sizing
-  and threshold swaps on routed wires cannot shorten.
-- Hold on the memory ports into `u_part3` at FF. These ports pass the top with
-  no buffer, so hold there rests on the clock alone. The partition taps are
-  balanced at SS by chains of BUFx2 cells: 15 ahead of `u_part0`'s clock pin,
-  11, 4 and none ahead of `u_part1` to `u_part3`, whose delay is in the wire
-  from the trunk's BUFx24 drivers instead. Cells speed up at FF and wires do
-  not, so the pins that arrive within 23 ps of each other at SS (395.6 to 418.1
-  ps, `u_part3` first) spread over 70 ps at FF (245.6 to 315.2 ps, `u_part3`
-  last), and `u_part3`'s registers sit 50 ps after the top's mean arrival, from
-  which the memory ports' budgets count. Taps balanced at both corners need
+- Setup in the band. The worst paths run through the band's control and its
+  long wires (r34: `u_rel_arb.split_ready_reg` to a clock gate's enable;
+  r33: inside `u_dep_sb`), which sizing and threshold swaps on routed wires
+  cannot shorten.
+- Hold on the memory ports. These ports pass the top with no buffer, so hold
+  there rests on the clock alone, and it is worst into the partition whose
+  clock pin is latest. The partition taps are balanced at SS by chains of
+  BUFx2 cells (15, 11 and 4 ahead of `u_part0` to `u_part2`), and by wire from
+  the trunk's BUFx24 drivers ahead of `u_part3`. Cells speed up at FF and wires
+  do not, so the taps come apart at FF in another order (r33: within 23 ps at
+  SS, over 70 ps at FF). The ECO round sets these chains on the first route's
+  extracted arrivals, and r34's route from the repaired placement did not set
+  them again: its pins arrive at 380.1 to 425.6 ps at SS (`u_part1` last) and
+  260.6 to 306.3 ps at FF (`u_part3` last). Taps balanced at both corners need
   like delay on each branch: the same cells, or the same wire.
-- The clock across the hierarchy: 729.4 ps of insertion and 157.9 ps of skew
-  at SS against 595 and 100 ps, the partition pins at 394 to 413 ps against
-  300 ps.
+- The clock across the hierarchy (r34): 742.8 ps of insertion and 189.0 ps of
+  skew at SS against 595 and 100 ps, the partition pins at 380 to 426 ps
+  against 300 ps.
 
 The chain heads' hold (r31: -118.2 ps in shift mode on `scan_in[17]`) is
 timed in functional mode, where every hold repair reads it, and is no longer the worst hold in shift mode: at FF, timed with that
@@ -89,16 +102,6 @@ gate) at -4.7 ps. The final stage writes shift-mode hold to
 `reports/final_shift.txt`, but OpenSTA leaves the registers behind a clock gate
 whose test enable is held at 1 untimed there, so that report does not show
 `scan_in[18]`'s head; the sign-off times such registers.
-
-The database's partition abstract is the early one. The top was placed on the
-views of the partition's clock-tree database, whose LEF has the routed LEF's
-size and pins but obstructions that stop at the partition's core margin (1.08
-um from its west and east edges) where the routed one's reach 0.037 um. The
-database keeps the abstract that it was floorplanned with (reading the routed
-LEF into it stops on ODB-0229, library already exists), so the `macros`
-check finds 12 differences (`rre_top:macros:lef/rre_part`). The level keeps its own wires out
-of that margin (`block_partition_edges` in `flow/common.tcl`), and a probe over
-r33's final database found no wire or via of the top on M1 to M7 there.
 
 RTL freeze is declared at commit 5eafe85. The first full sign-off run of the
 partition called for two RTL changes, both made. The gather unit read its
@@ -119,19 +122,22 @@ gated by the synchronized APB reset, and `STATUS[0]` reads 1 in every served
 read. The partition's RTL is unchanged.
 
 Figures name their run; `runs/runs.rst` lists every run and the records in
-`runs/` give more. The current ones: r33's partition, built on b1e34cf, with whole sign-off runs on
-88c1fd7 and 33eb067; r33's top, built on f23df36 through the route and on
-33eb067 from the ECO round on, with its sign-off lanes and the own checks
-(`make flat-timing`, `clock-hierarchy`, `vt-share`, `scan-shift`) on 33eb067;
-the bench, coverage and mutant figures from CI on 7a8215b. Older figures come
-from r12 on 1d56bec, r15a on the flow of 4003b3a, r19c on 310847c, r21 on
-5855f48 (through global route) and 84d9478 (route onward), r23 on 1e2852c to
-c5662d0, r29b on b6bf836, r30 on b6bf836, r30c on 9fec37f, r31 (r30's route
-with the ECO round of b6f7965, taken up from its repaired placement with
-423d20f, and the threshold swap onward and its sign-off on 6ea11ff) and r32
-(the partition on 58efd0b, the top on f2d3ed3). `runs/signoff.csv` holds the figures of r33's sign-off run for
-`rre_part` and of r30c's whole run for `rre_top`, written by `signoff run
---record`; r33's top lanes were not recorded.
+`runs/` give more. The current ones: r33's partition, built on b1e34cf, with
+whole sign-off runs on 88c1fd7 and 33eb067; r34's top (r33's repaired
+placement, moved on b84c8db and routed again, the threshold swap onward on
+754f034), with its whole sign-off run and the own checks (`make flat-timing`,
+`clock-hierarchy`, `vt-share`, `scan-shift`, `drc-blackbox-markers`) on
+754f034; the bench, coverage and mutant figures from CI on 7a8215b and r34's
+sign-off. Older figures come from r12 on 1d56bec, r15a on the flow of 4003b3a,
+r19c on 310847c, r21 on 5855f48 (through global route) and 84d9478 (route
+onward), r23 on 1e2852c to c5662d0, r29b on b6bf836, r30 on b6bf836, r30c on
+9fec37f, r31 (r30's route with the ECO round of b6f7965, taken up from its
+repaired placement with 423d20f, and the threshold swap onward and its
+sign-off on 6ea11ff), r32 (the partition on 58efd0b, the top on f2d3ed3) and
+r33's top (f23df36 through the route, 33eb067 from the ECO round on, sign-off
+lanes on 33eb067). `runs/signoff.csv` holds the figures of r33's sign-off run
+for `rre_part` and of r34's whole run for `rre_top`, written by `signoff run
+--record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -140,65 +146,63 @@ with the ECO round of b6f7965, taken up from its repaired placement with
 | last sector to first response flit | at most 11 cycles | 9 | bench `+test=latency` |
 | bench runs | all pass | 12 of 12 at each level | `signoff --only bench` |
 | gate-level bench, `rre_part` | all pass | 24 of 24 items (synthesized and final netlists) | r33 sign-off |
-| gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists); the run's 25th item failed only because the pending row for the synthesized netlist named nothing left, and the row is gone | r33 sign-off |
+| gate-level bench, `rre_top` | all pass | 24 of 24 items (synthesized and final netlists) | r34 sign-off |
 | final netlist against the RTL, `rre_part` | equal | 7 of 7 items (`rtl`), 6 of 6 (`equiv`) | r33 sign-off |
-| final netlist against the RTL, `rre_top` | equal | 6 of 6 items (`rtl`), 6 of 6 (`equiv`) | r33 sign-off |
+| final netlist against the RTL, `rre_top` | equal | 6 of 6 items (`rtl`), 6 of 6 (`equiv`) | r34 sign-off |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at the partition; 28 of 30, 19 of 20 at the top | r33 sign-off; CI on 7a8215b, `signoff --only mutants` |
 | core clock at SS, `rre_part`, routed and extracted | WNS 0 | +12.6 ps; hold +9.8 ps (r32: +8.4 and +10.5 ps) | r33 sign-off |
 | core clock at SS, placed, `rre_top` | WNS no worse than -45 ps | -0.1 ps, TNS -0.1 ps | r12 |
 | core clock at SS, `rre_top`, global route | WNS 0 | -220.7 ps, TNS -192.0 ns; hold -74.6 ps, on the memory ports into `u_part3` (r32: -241.5 ps; r30: -356.6 ps) | r33 |
-| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -172.0 ps, 3,224 of 43,201 endpoints, TNS -135.7 ns; met at TT and FF and in shift mode; hold -3.2 ps at SS, -19.2 ps at TT, -48.8 ps at FF on the memory ports into `u_part3`, alike in both modes (r31: -283.7 ps, hold -54.1 ps at FF, shift-mode hold -118.2 ps) | r33 sign-off |
-| flat timing across the hierarchy | WNS 0 | SS setup -172.0 ps (across the boundary -142.4 ps), hold -3.2 ps; FF setup +193.0 ps, hold -47.6 ps across the boundary and -34.4 ps in the top (r31: -283.7, -6.0, -17.4, -55.8 ps) | r33 `make flat-timing` |
-| partition clock latency at SS | 200 ps inside a partition | 266.5 ps after the clk pin, flat (205.2 ps at FF) | r33 `make clock-hierarchy` |
-| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | routed and flat: insertion 729.4 ps, skew 157.9 ps, partition pins at 393.6 to 413.0 ps (at FF 253.0 to 319.2 ps, in the opposite order); r31: 707.8 ps, 126.9 ps, 377 to 394 ps | r33 `make clock-hierarchy` |
-| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top `tx_flit_reg[229]` -35.5 ps at SS and `u_rx_dec.credits_out_reg[6]` +42.4 ps at FF, flat; partition 28.5 ps | r33 `make clock-hierarchy`, r29b sign-off |
+| core clock at SS, `rre_top`, routed and extracted | WNS 0 | -158.6 ps, 3,230 of 43,201 endpoints, TNS -180.3 ns; met at TT and FF and in shift mode; hold -25.3 ps at SS and -32.9 ps at TT on `mem1_req_credit` into `u_part1`, -55.1 ps at FF on `mem3_req_credit` into `u_part3`, alike in both modes (r33: -172.0 ps, hold -48.8 ps at FF) | r34 sign-off |
+| flat timing across the hierarchy | WNS 0 | SS setup -193.0 ps (top -158.6 ps, across the boundary -193.0 ps into `u_part3`), hold -9.6 ps; FF setup +162.7 ps, hold -42.5 ps across the boundary and -36.2 ps in the top (r33: -172.0, -3.2, -47.6 ps) | r34 `make flat-timing` |
+| partition clock latency at SS | 200 ps inside a partition | 266.6 ps after the clk pin, flat (205.2 ps at FF) | r34 `make clock-hierarchy` |
+| top clock, band registers at SS | within 100 ps, insertion at most 595 ps | routed and flat: insertion 742.8 ps, skew 189.0 ps, partition pins at 380.1 to 425.6 ps (at FF 260.6 to 306.3 ps); r33: 729.4 ps, 157.9 ps, 393.6 to 413.0 ps | r34 `make clock-hierarchy` |
+| port registers against their level's mean (R11) | 30 ps (sign-off's bar 45.5 ps) | top `tx_flit_reg[229]` -36.9 ps at SS and `u_rx_dec.credits_out_reg[6]` +52.3 ps at FF, flat; sign-off's `clocks`: `flit_data_reg[39]` 51.9 ps at FF, 10 of 549 over; partition 28.5 ps | r34 `make clock-hierarchy` and sign-off, r29b sign-off |
 | cells, `rre_part` synthesized | 24,000 planned, 72,000 bar | 35,211 (32,726 with buffers and ties aside) | r33 sign-off |
-| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,701 with buffers and ties aside, 57,003 in all | r33 sign-off |
+| cells, `rre_top` synthesized | 34,000 planned, 51,000 bar | 52,701 with buffers and ties aside, 57,003 in all | r34 sign-off |
 | utilization, own script | 53% | partition 59% routed (r19c), top 40.7% placed (r21) | r19c, r21 |
-| top global route overflow (R9) | 0 | 124 after the global route stage (M6 61, M4 29, M2 21) and 183 congestion regions in the ECO round's global route, which the detailed routes cleared; r30: 60, r23: 258 | r33, r30, r23 |
-| top detailed route | 0 violations | 0 after the route (3,354 s) and 0 after the ECO round's route of the whole top (nine rounds, 56:50) | r33 |
+| top global route overflow (R9) | 0 | 186 congestion regions in r34's global route from the repaired placement, which its detailed route cleared; r33: 124 after the global route stage and 183 in its ECO round | r34, r33 |
+| top detailed route | 0 violations | 0 after r34's route of the whole top from the repaired placement (nine rounds, 54:51) | r34 |
 | partition global route overflow | 0 | 0 | r33 |
 | `signoff run`, `rre_part` | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks (r32 and r29b: PASS) | r33 sign-off |
-| `signoff run`, `rre_top` | SIGNOFF PASS | no whole run on r33: seven `--only` lanes, in which `slack`, `electrical`, `size`, `macros`, `ir` and `drc` (its `tool:` row) stay open and every other check that judges the layout passes (r30c, r30's layout: SIGNOFF FAIL, 20 checks passed) | r33 sign-off lanes |
+| `signoff run`, `rre_top` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed: `clocks` fails (one item), `slack`, `electrical`, `size`, `ir` and `drc` (its `tool:` row) are open (r30c: FAIL, 20 passed) | r34 sign-off |
 | static IR drop, `rre_part` | 0.75% | 0.64% on VDD, 0.55% on VSS | r33 sign-off |
-| static IR drop, `rre_top` | 1.75% | 2.67% on VDD, 2.72% on VSS, at 241.76 mW (r30: 2.66% and 2.71%) | r33 sign-off |
+| static IR drop, `rre_top` | 1.75% | 2.67% on VDD, 2.72% on VSS, at 241.73 mW (r33: the same) | r34 sign-off |
 | partition detailed route | 0 violations | 0, and 0 after the ECO round | r33 |
 | partition DRC and LVS | clean | LVS clean; DRC clean on the 51 of 252 windows that the check draws | r33 sign-off |
-| top DRC and LVS | clean | LVS: 7 of 7 items; DRC: M4.W.3 markers only, all 872 in the 290 of 1,450 windows that the check draws on an SRAM supply pin inside a partition (`make drc-blackbox-markers`), a `tool:` row; the other judged rules pass | r33 sign-off |
+| top DRC and LVS | clean | LVS: 7 of 7 items; DRC: M4.W.3 markers only, all 872 in the 290 of 1,450 windows that the check draws on an SRAM supply pin inside a partition (`make drc-blackbox-markers`), a `tool:` row; the other judged rules pass | r34 sign-off |
 | slew at SS, `rre_part` | at most 320 ps | 0 pins over, worst 292 ps (r32: 296 ps) | r33 sign-off |
-| slew at SS, `rre_top` | at most 320 ps | 151 pins over, worst 504.5 ps, on nets that the ECO round made or split, extracted only after its route (r31: 181, worst 497 ps) | r33 sign-off |
+| slew at SS, `rre_top` | at most 320 ps | 169 pins over, worst 488.4 ps (74 at TT, 56 at FF), on nets that the ECO round made or split, extracted only after its route (r33: 151, worst 504.5 ps) | r34 sign-off |
 | power, `rre_part` at TT, workload | reported | 45.21 mW | r33 sign-off |
-| power, `rre_top` at TT, workload | reported | 241.76 mW, each partition at its own run's 45.21 mW | r33 sign-off |
-| SLVT share | at most 28% of cells | partition 9.6% routed; top 14.5%; flat 11.0% of 263,159 cells | r33 `make vt-share` |
-| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the partition (8,577 flops) on r33's final top (20 chains, 53,050 flops) | CI, r33 `make scan-shift LEVEL=rre_top` |
+| power, `rre_top` at TT, workload | reported | 241.73 mW, each partition at its own run's 45.21 mW | r34 sign-off |
+| SLVT share | at most 28% of cells | partition 9.6% routed; top 15.0%; flat 11.1% of 263,159 cells | r34 `make vt-share` |
+| scan chains | 20, by location | 4 in the partition, 4 in the top; shift simulation passes on the partition (8,577 flops) and on r34's final top (20 chains, 53,050 flops) | CI, r34 `make scan-shift LEVEL=rre_top` |
 | reset outputs known (four-state) | all control outputs | all, `tx_flit` and `tx_hdr` unknown while `tx_valid` is 0 | CI |
 
 Open items, each also in `signoff/pending` where the sign-off checks it:
 
-- Top timing is not closed (`rre_top:slack`, `flat_timing`): setup -172.0 ps
-  at SS in the band, hold -48.8 ps at FF on the memory ports into `u_part3`
-  (r33). See Status for the causes.
+- Top timing is not closed (`rre_top:slack`, `flat_timing`): setup -158.6 ps
+  at SS in the band, hold -55.1 ps at FF on the memory ports into `u_part3`
+  and -25.3 ps at SS into `u_part1` (r34). See Status for the causes.
 - The clock across the hierarchy (`clock_hierarchy`, `top_clock_tree`,
   `part_clock_insertion`): insertion, skew and the partition pins are over
   their budgets, and the partition taps, balanced at SS by delay chains, come
-  out in the opposite order at FF.
-  The sign-off's `clocks` check passes on r33 (its port registers within
-  its bar of the mean); the flat check's own 30 ps bar (R11) is missed by
-  `tx_flit_reg[229]` at SS and `u_rx_dec.credits_out_reg[6]` at FF.
+  out in another order at FF; r34's route from the repaired placement did not
+  set them again. The sign-off's `clocks` check fails on r34
+  (`rre_top:clocks`): at FF 10 of 549 port registers sit over its 45.5 ps bar
+  from the top's mean (worst `flit_data_reg[39]`, 51.9 ps); it passed on r33.
+  The flat check's own 30 ps bar (R11) is missed by `tx_flit_reg[229]` at SS
+  and `u_rx_dec.credits_out_reg[6]` at FF.
 - Slew at the top (`rre_top:electrical`): the ECO round splits nets over
   290 ps on the extracted wires, but the nets that it makes or splits are
-  extracted only after its route, and 151 pins end over 320 ps. The memory
+  extracted only after its route, and 169 pins end over 320 ps (r34). The memory
   ports have no port buffer (2,572 ports): they run 2 um straight down to the
   partitions' own port buffers, with no top row between.
-- The top's database keeps the partition's early abstract
-  (`rre_top:macros:lef/rre_part`, see Status). A top placed on early views
-  needs the routed LEF read into its database once the partition is routed,
-  or a top placed on the final views.
 - The top's synthesized size is over the sign-off bar (`rre_top:size`). The
   excess is the descriptor pool's flop tables, which the plan calls for.
 - The top's IR drop (`rre_top:ir`): 2.67% on VDD and 2.72% on VSS against
-  1.75% (r33). The worst nodes are the partitions' supply nodes, where the
+  1.75% (r34, as r33). The worst nodes are the partitions' supply nodes, where the
   check brings each partition's current into the grid along one M7 strap at
   its middle; an M7 grid denser over each partition's middle is the next step,
   and needs the top laid out again from its grid. A run that finds no
@@ -210,17 +214,18 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   the same GDS do not. `make drc-blackbox-markers` stands in: it holds every
   M4.W.3 marker of the top's run to an M4 supply pin of an SRAM inside a
   partition, and fails on any other. It covers only the windows that the
-  check draws. Tried again on r33 (signoff 1.6d): 872 markers in 290 windows,
+  check draws. Tried again on r34 (signoff 1.6d): 872 markers in 290 windows,
   all on such pins.
-- Global route at the top leaves overflows (`top_route_overflow`: 124 after
-  the global route stage, 183 congestion regions in the ECO round's), which
-  the detailed routes clear.
+- Global route at the top leaves overflows (`top_route_overflow`: 186
+  congestion regions in r34's route from the repaired placement; r33: 124
+  after the global route stage), which the detailed routes clear.
 - Hold at the top needs delay cells on most rx inputs and scan hops: 4,750
   hold buffers in r33's ECO round, on top of the repair after the tree.
-- The top has no whole sign-off run on r33; the lanes give no verdict, and the
-  `goals` check, which reads the bench's figures, has nothing to read in a lane
-  without the bench. The timing audits and `clocks` took 2 hours 41 minutes in
-  their lanes.
+- The top's whole sign-off run takes 97 minutes at `-j 10` (r34), most of it
+  in `clocks` and the timing audits, so CI does not run it.
+- r34's route of the repaired placement ran without the ECO round's repair,
+  which reads the first route's wires: its setup (-158.6 ps) and slew come
+  from r33's repair on r33's wires, and its clock taps were not set again.
 - The flow's shift-mode hold report (`reports/final_shift.txt`) leaves the
   registers behind a clock gate whose test enable is held at 1 untimed, as
   OpenSTA does; `scan_in[18]`'s chain head is one (-4.7 ps at FF with the
@@ -250,8 +255,13 @@ Open items, each also in `signoff/pending` where the sign-off checks it:
   and tie cells are exempt from the annotation check because OpenSTA cannot
   stitch a tie net across the hierarchy.
 - Early partition views (`make early-views`) let the top start while the
-  partition routes, but their clock latency comes from estimated wires, and
-  their LEF's obstructions are the unrouted partition's (above).
+  partition routes, but their clock latency comes from estimated wires, so a
+  tree balanced on them is balanced to the unrouted partition.
+- The move onto the partition's final LEF goes through DEF, whose nets come
+  back with their pins in another order: on r33's tree the placement estimate
+  read -76.9 ps of setup at SS after the move against -76.6 ps before it, with
+  the early LEF read back as with the routed one
+  (`runs/r34_top_final_abstract.rst`).
 - The slew repair in the partition's ECO round reads the nets it resized again,
   but the nets it makes are extracted only after the next route. The threshold
   step then gives the drivers of pins over 310 ps on the routed wires a faster
@@ -281,9 +291,9 @@ from a clean clone of 8885f55: 24 of 24 steps passed in 783 s. Other targets:
 | `make signoff LEVEL=rre_part` | the partition through clock tree, routing, fill, final views and GDS, then the full `signoff run` and the own checks (`make own-checks`) |
 | `make signoff LEVEL=rre_top` | the same for the top, whose own checks add flat timing and the clock across the hierarchy |
 | `make abstract LEVEL=rre_part` | LEF and one Liberty view a corner of the routed partition, each in its own session |
-| `make early-views LEVEL=rre_part` | the same views from the globally routed partition, into `build/rre_part_early`, for a top that starts while the partition routes (`make LEVEL=rre_top PARTITION_DIR=build/rre_part_early -o abstract grt`) |
+| `make early-views LEVEL=rre_part` | the same views from the globally routed partition, into `build/rre_part_early`, for a top that starts while the partition routes: `make LEVEL=rre_top PARTITION_DIR=build/rre_part_early -o abstract cts`, then, once the partition's views are written, `make LEVEL=rre_top -o build/rre_top/cts.odb gds` |
 | `make place LEVEL=rre_top` | the top, with the partition as a hardened macro (needs the partition's views) |
-| `make cts`, `grt`, `route`, `eco`, `vt`, `fill`, `final`, `gds` | one back-end stage each, for either level; `eco` repairs setup, hold and slew on the extracted wires and routes again (at the top it first sets the clock's delay chains again on the extracted arrivals, `flow/clock_balance.tcl`), and `vt` swaps thresholds on the routed wires; `ECO_FROM_PLACED=1 make eco` takes up a round from its repaired placement |
+| `make cts`, `grt`, `route`, `eco`, `vt`, `fill`, `final`, `gds` | one back-end stage each, for either level; at the top, `grt` first moves the design into a database read with the partition's LEF in `PARTITION_DIR` (`flow/abstract_swap.tcl`, `cts_views.odb`), since a database keeps the LEF that it was floorplanned with; `eco` repairs setup, hold and slew on the extracted wires and routes again (at the top it first sets the clock's delay chains again on the extracted arrivals, `flow/clock_balance.tcl`), and `vt` swaps thresholds on the routed wires; `ECO_FROM_PLACED=1 make eco` takes up a round from its repaired placement |
 | `make scan-shift LEVEL=...`, `four-state`, `reset-tree` | the own checks; each has a `-cases` target with its failing inputs |
 | `make flat-timing`, `clock-hierarchy`, `vt-share` | flat timing and the clock tree across the hierarchy, one STA session a corner, and the SLVT share; each has a `-cases` target |
 | `make model` | the Murphi models (needs `rumur`) |
