@@ -96,7 +96,7 @@ What keeps the top from closing:
 
 The chain heads' hold (r31: -118.2 ps in shift mode on `scan_in[17]`) is
 timed in functional mode, where every hold repair reads it, and is no longer the worst hold in shift mode: at FF, timed with that
-corner alone, `scan_in[17]`'s head reads +12.5 ps and every other head +7.0 ps
+corner alone on r33's layout (not probed again on r34), `scan_in[17]`'s head reads +12.5 ps and every other head +7.0 ps
 or more, except `scan_in[18]`'s (`u_ord_q.stage_link_reg[133]`, behind a clock
 gate) at -4.7 ps. The final stage writes shift-mode hold to
 `reports/final_shift.txt`, but OpenSTA leaves the registers behind a clock gate
@@ -282,8 +282,8 @@ check, the four-state reset simulation, the failing cases of the flat timing,
 clock-hierarchy and SLVT checks, the top's synthesis and `signoff run --early`
 on both levels. CI places the partition only through global placement
 and writes no partition views, so the top's early run there judges no path
-through a partition. A whole `make check` took 13 minutes on this machine,
-from a clean clone of 8885f55: 24 of 24 steps passed in 783 s. Other targets:
+through a partition. A whole `make check` took 15 minutes on this machine,
+from a clean clone of 708e653: 24 of 24 steps passed in about 890 s. Other targets:
 
 | target | does |
 |---|---|
